@@ -7,7 +7,7 @@ CHECKS_BUILD  := $(BUILD)/checks
 SIGNOFF_TOP   := $(BUILD)/signoff/isq_top
 SIGNOFF_SLICE := $(BUILD)/signoff/isq_slice
 
-.PHONY: shift-sim four-state flat-timing flat-timing-placed combined-drop top-check checks-bad-inputs
+.PHONY: shift-sim four-state flat-timing flat-clean flat-timing-placed combined-drop top-check checks-bad-inputs
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -65,14 +65,19 @@ define flat_session
 	@grep "^Error" $(CHECKS_BUILD)/flat/$(1)_$(2).log || true
 endef
 
-flat-timing: $(LIB_FILES)
+# The four sessions are targets of their own, so that make -j4 runs them side
+# by side (about 8 minutes each at 3 threads on the routed netlists).
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@if [ -f $(CHECKS_BUILD)/flat/failed.txt ]; then echo "flat-timing failed:"; cat $(CHECKS_BUILD)/flat/failed.txt; exit 1; fi
+
+flat-clean:
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@rm -f $(CHECKS_BUILD)/flat/failed.txt
-	$(call flat_session,SS,func)
-	$(call flat_session,SS,shift)
-	$(call flat_session,FF,func)
-	$(call flat_session,FF,shift)
-	@if [ -f $(CHECKS_BUILD)/flat/failed.txt ]; then echo "flat-timing failed:"; cat $(CHECKS_BUILD)/flat/failed.txt; exit 1; fi
+
+flat-session-%: flat-clean $(LIB_FILES)
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 # Before routing, the placed databases are timed without parasitics. They are
 # read as they stand, so that this target never starts the flows.

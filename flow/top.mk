@@ -42,6 +42,7 @@ top-timing:    $(TOP_REPORTS)/place_timing.txt
 top-congestion: $(TOP_REPORTS)/place_wire_length.txt
 top-cts:       $(TOP_BUILD)/4_2_cts_repair.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
+top-eco:       $(TOP_BUILD)/5_3_eco.odb
 top-final:     $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -143,11 +144,33 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route_detail.tc
 	$(call top_run,5_2_route,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/route_detail.tcl)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(TOP_LOGS)/5_2_route.log | tail -3
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/fill.tcl $(TOP_TREE_DEPS)
+# Supply stitches for the spine's outer rows (see flow/top/pdn_edge.py), then
+# the repair on the extracted wires of the routed top (see flow/top/eco.tcl).
+# The extraction runs in a session of its own. TOP_ECO_NETS names nets that
+# are routed again whatever the repair does: net7216 broke the M4 end-of-line
+# keep-out beside a spine strap in top sign-off 1 (a rule that the detailed
+# router does not check).
+TOP_ECO_NETS ?= net7216
+
+$(TOP_BUILD)/5_2_stitch.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/pdn_edge.py
+	$(call top_run,5_2_stitch,TOP_DB_IN=$< TOP_DB_OUT=$@ TOP_REROUTE=$(TOP_REPORTS)/stitch_nets.txt \
+	    $(TOP_OPENROAD) -python $(TOP_FLOW)/pdn_edge.py)
+	@grep "^pdn_edge" $(TOP_LOGS)/5_2_stitch.log
+
+$(TOP_BUILD)/5_2_stitch.spef: $(TOP_BUILD)/5_2_stitch.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/common.tcl
+	$(call top_run,5_3_extract,TOP_DB_IN=$< EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_stitch.spef $(TOP_FLOW)/eco.tcl $(TOP_TREE_DEPS)
+	$(call top_run,5_3_eco,TOP_DB_IN=$(TOP_BUILD)/5_2_stitch.odb TOP_SPEF=$< TOP_DB_OUT=$@ \
+	    TOP_REROUTE=$(TOP_REPORTS)/stitch_nets.txt TOP_DRC_NETS="$(TOP_ECO_NETS)" \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	@grep -E "^eco" $(TOP_LOGS)/5_3_eco.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_TREE_DEPS)
 	$(call top_run,5_3_fill,TOP_DB_IN=$< TOP_DB_OUT=$@ TOP_DEF_OUT=$(TOP_BUILD)/final.def \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 
 # ------------------------------------------------------------------------------
 # Layout
