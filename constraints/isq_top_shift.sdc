@@ -98,12 +98,18 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[73]}]
 # Asynchronous reset
 # ------------------------------------------------------------------------------
 
-# rst_n is asynchronous and enters through the two-stage reset synchronizer.
-# The zero input delay only anchors its paths, which the bound below times.
+# In this mode test_mode bypasses the reset synchronizer, and rst_n resets
+# the top's and every slice's registers directly, driven by the tester at
+# the shift clock. The zero input delay only anchors its paths, which the
+# bound below times.
 set_input_delay {*}$core 0 [get_ports rst_n]
-# One clk period bounds the delay from rst_n to the first stage.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to clk, and the synchronizer absorbs it.
+# One clk period of this mode (10 ns) bounds the delay from rst_n to the
+# registers it resets. The bound once read 1176 ps, the functional period,
+# which flat timing through the slices failed by 333.8 ps on 1,950 slice
+# registers while the slices' own shift runs time their rst_n at 10 ns.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold relation to clk: the tester holds it over many shift
+# cycles.
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------

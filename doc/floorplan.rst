@@ -189,6 +189,18 @@ arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays
 between M8 and M9 a cut pitch of 0.114 um, because the default arrays break
 the via spacing of the DRC deck.
 
+The slices' 1 um halo cuts the M5 stripes short of the spine's outermost
+rows: the VDD rail 0.81 um from a slice row and the VSS rails 0.54 and 1.08 um
+from it have no via to M5 over the slices' length. On the routed top
+``flow/top/pdn_edge.py`` stitches each stripe to them with an M3 bar and the
+grid's own M2-M3 vias, placed clear of the slices' M3 pins, of the other
+net's M3 and of cells with M2 in their pins. Without the stitches the spine's
+outer rows dropped 14.1% on VDD and 11.3% on VSS (top sign-off 2). The drop
+left (top sign-off 4) is 1.75% on VDD at the south slices' pins, through M9
+and M8, and 1.90% on VSS at the west end of the spine, where the rails run
+5.6 um from the die edge to the first stripe; both call for a change of this
+grid in the next pass.
+
 8 Grid Derivation
 =================
 

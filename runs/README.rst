@@ -46,6 +46,11 @@ top route 1, placed views   2abe31a detailed route     -487.9   -30,851  -10.1  
 top place 6, 24 entries     5d9ebab detailed placement -40.3    -61      +18.3     n/a      n/a n/a        top_route
 top route 2, final views    5d9ebab detailed route     -124.6   n/a      +8.3      0        0   n/a        top_route
 top sign-off 1              5d9ebab sign-off, no DRC   -153.1   n/a      -2.2      0        1   n/a        top_route
+top sign-off 2              cb7f6dc sign-off           -153.1   n/a      -2.2      0        2   3,282      top_eco
+top repair round 1, try 6   a66bd0c repair, route      -57.1    -57.1    +10.1     0        0   n/a        top_eco
+top sign-off 3              a66bd0c sign-off           -120.7   n/a      met       0        1   3,353      top_eco
+top repair round 1, try 7   a66bd0c repair, route      -88.7    -226.3   +10.1     0        0   n/a        top_eco
+top sign-off 4              a66bd0c sign-off           -46.3    n/a      +9.3      0        0   3,380      top_eco
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -80,9 +85,25 @@ stream written again after the slice LEF fix of ``flow/top/gds.py``. It was
 started with ``--record`` but stopped in DRC, its last check, after 16
 minutes, so it gave no DRC verdict and recorded no figures; its DRC column
 counts the routing check's violations.
-``isq_top_route.png`` now shows route 2 and ``isq_slice_routed.png`` the
-slice after its repair round.
+``isq_slice_routed.png`` shows the slice after its repair round, and
+``isq_top_route.png`` the top after its repair round (try 7, the layout of
+top sign-off 4).
+
+Top sign-off 2 is the first full ``signoff`` run of the top, DRC included,
+on the databases of top route 2, with ``--record``; its DRC column counts the
+two M4.S.1 markers of the DRC check. The repair round's tries 6 and 7 are
+timed by the flow SDC, with ``scan_en`` free, on the SPEF and estimates, so
+their worst paths are scan inputs into the slices at the functional period
+(false in the functional mode and timed at 10 ns in the shift mode). Try 6
+is the layout of commit a66bd0c's flow before its last three fixes (see the
+record); sign-off 3 ran on it. Try 7 is the flow of a66bd0c, and sign-off 4
+is its ``signoff`` run with ``--record``; their hold column is the sign-off
+run's worst hold at FF: sign-off 3's reports were emptied by the next run, so
+its column says only that the check passed. Sign-off 3's DRC column counts its
+one VDD-VSS short. Sign-off areas are the command's cell area of the top's
+own cells.
 
 Top route 1 was timed at global route with estimated parasitics on the placed
 slice views, and its DRC column is the router's count after detailed routing.
-``isq_top_route.png`` shows it with its clock wires (``make top-route-image``).
+``make top-route-image`` drew it, with its clock wires, in the picture that
+now shows the repaired top.

@@ -19,15 +19,16 @@ isq_top,bench_issue_latency,7
 isq_top,bench_ops_per_cycle,6.0019
 isq_top,bench_window_end_ns,2571.32
 isq_top,bench_window_start_ns,101.725
-isq_top,cell_area_um2,3261.44
+isq_top,cell_area_um2,3379.57
 isq_top,core_area_um2,89772
 isq_top,die_area_um2,90456
-isq_top,excepted_endpoints,1070
-isq_top,exceptions,16
-isq_top,hold_slack_ns,-0.015105
+isq_top,excepted_endpoints,1134
+isq_top,exceptions,17
+isq_top,hold_slack_ns,0.009256
 isq_top,max_delays_ns,1.176
 isq_top,period_ns,1.176
-isq_top,setup_slack_ns,-0.429941
+isq_top,power_mw,120.155
+isq_top,setup_slack_ns,-0.046296
 isq_top,synth_cells,16450
-isq_top,timed_endpoints,16853
-isq_top,wire_length_um,470347
+isq_top,timed_endpoints,16789
+isq_top,wire_length_um,467481
