@@ -51,6 +51,7 @@ top repair round 1, try 6   a66bd0c repair, route      -57.1    -57.1    +10.1  
 top sign-off 3              a66bd0c sign-off           -120.7   n/a      met       0        1   3,353      top_eco
 top repair round 1, try 7   a66bd0c repair, route      -88.7    -226.3   +10.1     0        0   n/a        top_eco
 top sign-off 4              a66bd0c sign-off           -46.3    n/a      +9.3      0        0   3,380      top_eco
+top sign-off 5              e46f184 sign-off           -46.3    n/a      +9.3      0        0   3,380      top_eco
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -97,8 +98,10 @@ their worst paths are scan inputs into the slices at the functional period
 (false in the functional mode and timed at 10 ns in the shift mode). Try 6
 is the layout of commit a66bd0c's flow before its last three fixes (see the
 record); sign-off 3 ran on it. Try 7 is the flow of a66bd0c, and sign-off 4
-is its ``signoff`` run with ``--record``; their hold column is the sign-off
-run's worst hold at FF: sign-off 3's reports were emptied by the next run, so
+is its ``signoff`` run with ``--record``. Sign-off 5 is the same run on the same
+databases after the pending rows and the shift SDC of commit e46f184; its
+verdict is OPEN. The hold column of sign-offs 4 and 5 is the sign-off
+run's worst hold at FF; sign-off 3's reports were emptied by the next run, so
 its column says only that the check passed. Sign-off 3's DRC column counts its
 one VDD-VSS short. Sign-off areas are the command's cell area of the top's
 own cells.

@@ -25,7 +25,7 @@ isq_top,die_area_um2,90456
 isq_top,excepted_endpoints,1134
 isq_top,exceptions,17
 isq_top,hold_slack_ns,0.009256
-isq_top,max_delays_ns,1.176
+isq_top,max_delays_ns,11.176
 isq_top,period_ns,1.176
 isq_top,power_mw,120.155
 isq_top,setup_slack_ns,-0.046296

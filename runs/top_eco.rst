@@ -236,3 +236,12 @@ others of the dispatch register, ``u_steer_0.pick_first_q[3]``, and
 ``u_issue_out.op_q[343]`` and ``[344]``, two of the sinks that the repair
 round moved to a nearer leaf. The top's run on the slice views reads +9.3 ps
 of hold at FF on the same databases.
+
+7 Top sign-off 5
+================
+
+``signoff run signoff/isq_top.toml -j 8 --record`` on the same databases,
+with the pending rows and the shift SDC of commit e46f184, beside CI: SIGNOFF
+OPEN, 25 checks passed; open on ir, slack, electrical and levels with the
+figures of sign-off 4 (DRC again without a judged marker in the same 186
+windows). Its figures are those now in ``runs/signoff.csv``.

@@ -17,10 +17,10 @@ at SS (-12.8 ps on the broadcast compare, -3.8 ps on a lane flag output). The
 top is routed on the slice's final views, repaired on its own extracted wires
 (supply stitches for the spine's outer rows, scan paths rebuilt up the east
 channel, far clock sinks moved, slew, setup and hold repair), streamed with
-the slice layout merged, and run through a full sign-off (top sign-off 4,
-recorded; it read FAIL only on a pending row of the slack check that its
-own results had made stale, and a run of the timing checks alone with the
-row removed, on the same databases, read them OPEN). It passes hold, clock
+the slice layout merged, and run through a full sign-off: top sign-off 5,
+recorded, is OPEN with 25 checks passed (top sign-off 4 on the same
+databases had read FAIL only on a pending row that its own results made
+stale). It passes hold, clock
 slew, DRC (no judged marker in 186 of the die's 928 windows) and LVS; it is
 open on static drop (1.75% on VDD at the south slices' pins, 1.90% on VSS at
 the west end of the spine, against 1.4%), on slew (9 pins at SS, on the scan
@@ -36,7 +36,7 @@ and sign-off figures are those of the run named.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup -12.8 ps (19 endpoints, -32.0 ps before the repair round), hold +10.5 ps | slice sign-off 2 (5d9ebab) |
-| Core clock `clk`, top | 850 MHz at SS | setup met on every register path; output setup -46.3 ps at SS on slice scan outputs to the scan ports (8 endpoints, functional mode); hold +9.3 ps at FF | top sign-off 4 (a66bd0c) |
+| Core clock `clk`, top | 850 MHz at SS | setup met on every register path; output setup -46.3 ps at SS on slice scan outputs to the scan ports (8 endpoints, functional mode); hold +9.3 ps at FF | top sign-off 5 (a66bd0c) |
 | Fabric clock `hclk` | 400 MHz | AHB-Lite paths +202 ps placed | top place 6 (5d9ebab) |
 | Placed timing before the first full pass | within 5% of the period (-59 ps) | slice -8.3 ps, top +10.2 ps | slice place 6 (3527757), top place 5 (56137f3) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 2, storm run |
