@@ -7,12 +7,12 @@
 # kinds of miss are left on the detailed wires, and this round mends them on
 # the routed database, before fill:
 #
-#   - Scan outputs. Every scan_out port sits in the east channel at the north
-#     edge. A buffer that repair placed on the straight line from the spine to
-#     the port lands over a north-row slice and is legalized into the centre
+#   - Scan paths. Every scan port sits in the east channel at the north edge.
+#     A buffer that repair placed on the straight line between the spine and
+#     a port lands over a north-row slice and is legalized into the centre
 #     channel, so the wire runs up that channel, back down to the spine and up
-#     the east channel again. Those buffers are removed, and each scan output
-#     gets three buffers up the east channel instead.
+#     the east channel again. Those buffers are removed, and each of the 148
+#     scan inputs and outputs gets three buffers up the east channel instead.
 #   - Clock sinks far from their leaf buffer, which break the clock slew
 #     limit: each is moved to the nearest leaf buffer of the same clock.
 #   - Slew, setup and hold, repaired on the SPEF at every corner.
@@ -116,7 +116,7 @@ set insts_before [instance_state]
 set nets_before  [net_state]
 
 # ------------------------------------------------------------------------------
-# Scan outputs up the east channel
+# Scan paths up the east channel
 # ------------------------------------------------------------------------------
 
 # Slice rows and the east channel, from the slices' placed boxes
@@ -141,7 +141,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 set channel_x [expr {([tcl::mathfunc::min {*}$scan_x] + [tcl::mathfunc::max {*}$scan_x]) / 2.0}]
-set die_top   [expr {[[$block getDieArea] yMax] / double($dbu)}]
 puts [format "eco: spine %.3f to %.3f um, scan channel at x %.3f um" $south_y $north_y $channel_x]
 
 # A buffer on a scan path goes if it is a long-wire buffer of repair (wire*),

@@ -10,12 +10,16 @@
 # They are fed along the 18 nm rails from the channels, and top sign-off 1
 # read 14.1% of drop on VDD and 11.3% on VSS there (limit 1.4%).
 #
-# Each spine stripe is therefore stitched to those rails on M3: a stack of the
-# grid's own M2-M3 via at every rail that the stripe does not reach, and an M3
-# bar from the stripe's last stack to the farthest new one. A stripe whose bar
-# would come within 0.25 um of a slice pin on M3 is left as it is. Signal nets
-# whose routed shapes on M2, V2 or M3 come within 0.1 um of a new shape are
-# written to a file, so that the repair round routes them again.
+# Each spine stripe is therefore stitched to those rails on M3, within half a
+# stripe pitch of it: an M3 bar from the outermost rail that the stripes reach
+# to the outermost rail beyond them, with the grid's own M2-M3 via on each
+# rail under it; the current reaches the stripe along the rail it reaches.
+# The first place outwards from the stripe is taken that keeps the bar 60 nm
+# from every slice pin on M3, 200 nm from other bars and from the grid's M3
+# of the other net, and its vias off cells with M2; a stripe with no such
+# place gets no bar. Signal nets whose routed shapes on M2, V2 or M3 come
+# within 0.1 um of a new shape are written to a file, so that the repair round
+# routes them again.
 
 import os
 import sys
@@ -23,7 +27,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-PIN_CLEAR = float(os.environ.get("PIN_CLEAR", 0.06))   # um, from a bar to a slice pin on M3
+PIN_CLEAR = 0.06   # um, from a bar to a slice pin on M3
 NET_CLEAR = 0.10   # um, from a new shape to a signal shape that is routed again
 BAR_CLEAR = 0.20   # um, between two bars
 
@@ -179,14 +183,15 @@ for net_name in ("VDD", "VSS"):
                 return [y for y in outside + [anchor]
                         if any(box.xMin() <= x - patch_half_x and x + patch_half_x <= box.xMax()
                                and box.yMin() <= y <= box.yMax() for box in rails)]
-            candidates = sorted(range(-70, 71), key=abs)
-            x = next((centre + k * step for k in candidates
-                      if len(rails_under(centre + k * step)) >= 2 and anchor in rails_under(centre + k * step)
-                      and bar_fits(centre + k * step, rails_under(centre + k * step), net_name)), None)
+            x = ys = None
+            for k in sorted(range(-70, 71), key=abs):
+                under = rails_under(centre + k * step)
+                if len(under) >= 2 and anchor in under and bar_fits(centre + k * step, under, net_name):
+                    x, ys = centre + k * step, under
+                    break
             if x is None:
                 missed += 1
                 continue
-            ys = rails_under(x)
             moved += x != centre
             bar = odb.Rect(x - patch_half_x, min(ys) - patch_half_y, x + patch_half_x, max(ys) + patch_half_y)
             odb.dbSBox_create(swire, layer_m3, bar.xMin(), bar.yMin(), bar.xMax(), bar.yMax(), "STRIPE")
