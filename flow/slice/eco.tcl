@@ -209,7 +209,11 @@ proc route_round {} {
             set route_log [read $stream]
             close $stream
         }
-        set pins [regexp -all -inline {No access point for ([^ ]+)/[^/ ]+ \(} $route_log]
+        # The router names a pin without access in a warning (DRT-0073) or in
+        # the error that stops it (DRT-1231).
+        set pins [concat \
+            [regexp -all -inline {No access point for ([^ ]+)/[^/ ]+ \(} $route_log] \
+            [regexp -all -inline {Pin ([^ ]+)/[^/ ]+ does not have access point} $route_log]]
         if {$failed} {
             regsub -all -line {^\[ERROR } $route_log {eco: router stop [} route_log
         }
