@@ -20,12 +20,17 @@ all: slice-place top-place
 # Source signatures
 # ------------------------------------------------------------------------------
 
-# Stages depend on a checksum of each source file rather than on its date, so
-# that a checkout or a touch redoes nothing and an edit redoes what reads the
-# file. A signature is rewritten only when the checksum changes. A new one takes
-# its source's date, so that a build made before it stays current.
+# Stages depend on a checksum of each file they read rather than on its date,
+# so that a checkout or a touch redoes nothing and an edit redoes what reads
+# the file. Files of earlier stages are read the same way, so that a stage
+# redone with the same result (a database written again byte for byte) redoes
+# nothing after it. A signature is rewritten only when the checksum changes. A
+# new one takes its file's date, so that a build made before it stays current.
+# Files outside the project (the kit under /) are read by date. A recipe names
+# its first input as $(input), which is the file behind a signature.
 SIG_DIR := $(BUILD)/sig
-src      = $(foreach file,$(1),$(if $(filter $(BUILD)/% /%,$(file)),$(file),$(SIG_DIR)/$(file).md5))
+src      = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(SIG_DIR)/$(file).md5))
+input    = $(patsubst $(SIG_DIR)/%.md5,%,$<)
 
 $(SIG_DIR)/%.md5: %
 	@mkdir -p $(@D)

@@ -48,11 +48,11 @@ LIB_FILES  := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(foreach grou
 
 $(LIB_DIR)/%.lib: $(call src,$(KIT_LIBS)/%.lib.gz)
 	@mkdir -p $(@D)
-	gunzip -c $< > $@
+	gunzip -c $(input) > $@
 
 $(LIB_DIR)/%.lib: $(call src,$(KIT_LIBS)/%.lib)
 	@mkdir -p $(@D)
-	ln -sf $< $@
+	ln -sf $(input) $@
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -136,7 +136,7 @@ $(SLICE_BUILD)/3_5_place_detail.odb: $(call src,$(SLICE_FLOW)/place_detail.tcl $
 	$(call slice_stage,place_detail,$(SLICE_BUILD)/3_4_place_repair.odb,SDC=$(SLICE_SDC_FLOW))
 
 $(SLICE_BUILD)/placed.odb: $(call src,$(SLICE_BUILD)/3_5_place_detail.odb)
-	cp $< $@
+	cp $(input) $@
 
 $(SLICE_BUILD)/placed_timing.rpt: $(call src,$(SLICE_FLOW)/report_placed.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/placed.odb)
 	$(call slice_stage,report_placed,$(SLICE_BUILD)/placed.odb,SDC=$(SLICE_SDC_FUNC) REPORT=$@ SUMMARY=$(SLICE_BUILD)/placed_summary.txt)
@@ -198,12 +198,12 @@ SLICE_CELL_GDS  := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asa
 # written with paths from the DEF's own folder. From anywhere else the stream
 # loses its vias with only a warning.
 $(SLICE_BUILD)/klayout.lyt: $(call src,$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(input) --output $@ \
 	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SLICE_CELL_LEFS) \
 	    --reference-dir $(SLICE_BUILD)
 
 $(SLICE_BUILD)/final.gds: $(call src,$(SLICE_BUILD)/final.def $(SLICE_BUILD)/klayout.lyt)
-	klayout -zz -rd design_name=isq_slice -rd in_def=$< -rd in_files="$(SLICE_CELL_GDS)" \
+	klayout -zz -rd design_name=isq_slice -rd in_def=$(input) -rd in_files="$(SLICE_CELL_GDS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/gds.log 2>&1 || (tail -20 $(SLICE_BUILD)/gds.log; rm -f $@; exit 1)
 	@if grep -E "ERROR|WARNING" $(SLICE_BUILD)/gds.log; then echo "$(SLICE_BUILD)/gds.log: the stream warned or failed"; rm -f $@; exit 1; fi

@@ -62,28 +62,28 @@ $(TOP_BUILD)/1_synth.v: $(call src,flow/synth.tcl $(RTL_FILES) design.json $(LIB
 # ------------------------------------------------------------------------------
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(call src,$(TOP_BUILD)/1_synth.v $(SLICE_LEF) $(TOP_FLOW)/floorplan.py)
-	$(call top_run,2_1_floorplan,TOP_NETLIST=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/floorplan.py)
+	$(call top_run,2_1_floorplan,TOP_NETLIST=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/floorplan.py)
 
 $(TOP_BUILD)/2_2_pins.odb: $(call src,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pins.py)
-	$(call top_run,2_2_pins,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/pins.py)
+	$(call top_run,2_2_pins,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/pins.py)
 
 $(TOP_BUILD)/2_3_taps.odb: $(call src,$(TOP_BUILD)/2_2_pins.odb $(TOP_FLOW)/taps.tcl)
-	$(call top_run,2_3_taps,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/taps.tcl)
+	$(call top_run,2_3_taps,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/taps.tcl)
 
 # The grid, then the supply stitches of the spine's outer rows.
 $(TOP_BUILD)/2_4_grid.odb: $(call src,$(TOP_BUILD)/2_3_taps.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_edge.py $(BUMP_MAP))
-	$(call top_run,2_4_grid,TOP_DB_IN=$< TOP_DB_OUT=$(TOP_BUILD)/2_4_stripes.odb $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl)
+	$(call top_run,2_4_grid,TOP_DB_IN=$(input) TOP_DB_OUT=$(TOP_BUILD)/2_4_stripes.odb $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl)
 	$(call top_run,2_4_edge,TOP_DB_IN=$(TOP_BUILD)/2_4_stripes.odb TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/pdn_edge.py)
 	@grep "^pdn_edge" $(TOP_LOGS)/2_4_edge.log
 
 # The bump map is committed. It is written again only on request, and the
 # grid stage stops when its die no longer matches the floorplan.
 top-bumps: $(TOP_BUILD)/2_1_floorplan.odb
-	$(call top_run,bumps,TOP_DB_IN=$< $(TOP_OPENROAD) -python $(TOP_FLOW)/bumps.py)
+	$(call top_run,bumps,TOP_DB_IN=$(input) $(TOP_OPENROAD) -python $(TOP_FLOW)/bumps.py)
 
 # Feed points for the drop analysis of sign-off, on the straps under each pad
 $(TOP_REPORTS)/power_sources.toml: $(call src,$(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/bump_sources.py $(BUMP_MAP))
-	$(call top_run,sources,TOP_DB_IN=$< TOP_SOURCES=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/bump_sources.py)
+	$(call top_run,sources,TOP_DB_IN=$(input) TOP_SOURCES=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/bump_sources.py)
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -94,33 +94,33 @@ TOP_PLACE_DEPS := $(TOP_FLOW)/common.tcl $(SLICE_EARLY_LIB_SS) $(TOP_SDC)
 TOP_PLACE_LIB  := SLICE_LIB=$(SLICE_EARLY_LIB_SS)
 
 $(TOP_BUILD)/2_5_scan.odb: $(call src,$(TOP_BUILD)/2_4_grid.odb $(TOP_FLOW)/scan.py)
-	$(call top_run,2_5_scan,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/scan.py swap)
+	$(call top_run,2_5_scan,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) -python $(TOP_FLOW)/scan.py swap)
 
 $(TOP_BUILD)/3_1_global.odb: $(call src,$(TOP_BUILD)/2_5_scan.odb $(TOP_FLOW)/place_global.tcl $(TOP_PLACE_DEPS))
-	$(call top_run,3_1_global,$(TOP_PLACE_LIB) TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl)
+	$(call top_run,3_1_global,$(TOP_PLACE_LIB) TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl)
 
 # The top's own chains are stitched by location once the flops are placed.
 $(TOP_BUILD)/3_2_stitch.odb: $(call src,$(TOP_BUILD)/3_1_global.odb $(TOP_FLOW)/scan.py)
-	$(call top_run,3_2_stitch,TOP_DB_IN=$< TOP_DB_OUT=$@ SCAN_REPORT=$(TOP_REPORTS)/scan_chains.txt \
+	$(call top_run,3_2_stitch,TOP_DB_IN=$(input) TOP_DB_OUT=$@ SCAN_REPORT=$(TOP_REPORTS)/scan_chains.txt \
 	    $(TOP_OPENROAD) -python $(TOP_FLOW)/scan.py stitch)
 
 $(TOP_BUILD)/3_3_repair.odb: $(call src,$(TOP_BUILD)/3_2_stitch.odb $(TOP_FLOW)/place_repair.tcl $(TOP_PLACE_DEPS))
-	$(call top_run,3_3_repair,$(TOP_PLACE_LIB) TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_repair.tcl)
+	$(call top_run,3_3_repair,$(TOP_PLACE_LIB) TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_repair.tcl)
 
 $(TOP_BUILD)/3_4_detail.odb: $(call src,$(TOP_BUILD)/3_3_repair.odb $(TOP_FLOW)/place_detail.tcl $(TOP_PLACE_DEPS))
-	$(call top_run,3_4_detail,$(TOP_PLACE_LIB) TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl)
+	$(call top_run,3_4_detail,$(TOP_PLACE_LIB) TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl)
 
 $(TOP_BUILD)/placed.odb: $(call src,$(TOP_BUILD)/3_4_detail.odb)
-	cp $< $@
+	cp $(input) $@
 
 # Placement runs on the flow SDC, with the test controls free, and placed
 # timing is reported in the functional mode.
 $(TOP_REPORTS)/place_timing.txt: $(call src,$(TOP_BUILD)/3_4_detail.odb $(TOP_FLOW)/timing.tcl $(TOP_PLACE_DEPS) $(TOP_SDC_FUNC))
-	$(call top_run,3_5_timing,$(TOP_PLACE_LIB) TOP_DB_IN=$< TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_FLOW)/timing.tcl)
+	$(call top_run,3_5_timing,$(TOP_PLACE_LIB) TOP_DB_IN=$(input) TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_FLOW)/timing.tcl)
 
 # Global routing of the placed top, to check the spine's track budget
 $(TOP_REPORTS)/place_wire_length.txt: $(call src,$(TOP_BUILD)/3_4_detail.odb $(TOP_FLOW)/congestion.tcl $(TOP_PLACE_DEPS))
-	$(call top_run,3_6_congestion,$(TOP_PLACE_LIB) TOP_DB_IN=$< $(TOP_OPENROAD) $(TOP_FLOW)/congestion.tcl)
+	$(call top_run,3_6_congestion,$(TOP_PLACE_LIB) TOP_DB_IN=$(input) $(TOP_OPENROAD) $(TOP_FLOW)/congestion.tcl)
 	@grep -A12 "Final congestion report" $(TOP_LOGS)/3_6_congestion.log
 
 # ------------------------------------------------------------------------------
@@ -131,11 +131,11 @@ $(TOP_REPORTS)/place_wire_length.txt: $(call src,$(TOP_BUILD)/3_4_detail.odb $(T
 TOP_TREE_DEPS := $(TOP_FLOW)/common.tcl $(SLICE_VIEWS) $(TOP_SDC)
 
 $(TOP_BUILD)/4_1_cts.odb: $(call src,$(TOP_BUILD)/3_4_detail.odb $(TOP_FLOW)/cts.tcl $(TOP_TREE_DEPS))
-	$(call top_run,4_1_cts,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call top_run,4_1_cts,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 	@cat $(TOP_REPORTS)/cts_skew.txt
 
 $(TOP_BUILD)/4_2_cts_repair.odb: $(call src,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_TREE_DEPS))
-	$(call top_run,4_2_cts_repair,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl)
+	$(call top_run,4_2_cts_repair,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl)
 	@cat $(TOP_REPORTS)/cts_timing.txt
 
 # ------------------------------------------------------------------------------
@@ -143,25 +143,25 @@ $(TOP_BUILD)/4_2_cts_repair.odb: $(call src,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)
 # ------------------------------------------------------------------------------
 
 $(TOP_BUILD)/5_1_grt.odb: $(call src,$(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route_global.tcl $(TOP_TREE_DEPS))
-	$(call top_run,5_1_grt,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/route_global.tcl)
+	$(call top_run,5_1_grt,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/route_global.tcl)
 	@cat $(TOP_REPORTS)/route_global_timing.txt
 
 $(TOP_BUILD)/5_2_route.odb: $(call src,$(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route_detail.tcl $(TOP_TREE_DEPS))
-	$(call top_run,5_2_route,TOP_DB_IN=$< TOP_DB_OUT=$@ $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/route_detail.tcl)
+	$(call top_run,5_2_route,TOP_DB_IN=$(input) TOP_DB_OUT=$@ $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/route_detail.tcl)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(TOP_LOGS)/5_2_route.log | tail -3
 
 # The repair on the extracted wires of the routed top (see flow/top/eco.tcl).
 # The extraction runs in a session of its own.
 $(TOP_BUILD)/5_2_route.spef: $(call src,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/common.tcl)
-	$(call top_run,5_3_extract,TOP_DB_IN=$< EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	$(call top_run,5_3_extract,TOP_DB_IN=$(input) EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/5_3_eco.odb: $(call src,$(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_TREE_DEPS))
-	$(call top_run,5_3_eco,TOP_DB_IN=$(TOP_BUILD)/5_2_route.odb TOP_SPEF=$< TOP_DB_OUT=$@ \
+	$(call top_run,5_3_eco,TOP_DB_IN=$(TOP_BUILD)/5_2_route.odb TOP_SPEF=$(input) TOP_DB_OUT=$@ \
 	    $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/eco.tcl)
 	@grep -E "^eco" $(TOP_LOGS)/5_3_eco.log
 
 $(TOP_BUILD)/final.odb: $(call src,$(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_TREE_DEPS))
-	$(call top_run,5_3_fill,TOP_DB_IN=$< TOP_DB_OUT=$@ TOP_DEF_OUT=$(TOP_BUILD)/final.def \
+	$(call top_run,5_3_fill,TOP_DB_IN=$(input) TOP_DB_OUT=$@ TOP_DEF_OUT=$(TOP_BUILD)/final.def \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
 $(TOP_BUILD)/final.def: $(call src,$(TOP_BUILD)/final.odb) ;
@@ -173,7 +173,7 @@ $(TOP_BUILD)/final.def: $(call src,$(TOP_BUILD)/final.odb) ;
 TOP_SLICE_GDS := $(SLICE_BUILD)/final.gds
 
 $(TOP_BUILD)/final.gds: $(call src,$(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py $(TOP_SLICE_GDS) $(SLICE_LEF))
-	$(call top_run,6_gds,TOP_DEF=$< TOP_GDS=$@ SLICE_GDS=$(TOP_SLICE_GDS) \
+	$(call top_run,6_gds,TOP_DEF=$(input) TOP_GDS=$@ SLICE_GDS=$(TOP_SLICE_GDS) \
 	    klayout -b -r $(TOP_FLOW)/gds.py)
 	@if grep -E "not found|dummy" $(TOP_LOGS)/6_gds.log; then echo "$(TOP_LOGS)/6_gds.log: a view was not found"; rm -f $@; exit 1; fi
 	@tail -n 1 $(TOP_LOGS)/6_gds.log
@@ -183,7 +183,7 @@ $(TOP_BUILD)/final.gds: $(call src,$(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py $(T
 # ------------------------------------------------------------------------------
 
 top-route-image: $(TOP_BUILD)/final.odb
-	$(call top_run,route_image,TOP_DB_IN=$< TOP_IMAGE=runs/isq_top_route.png $(TOP_OPENROAD) -python $(TOP_FLOW)/image.py)
+	$(call top_run,route_image,TOP_DB_IN=$(input) TOP_IMAGE=runs/isq_top_route.png $(TOP_OPENROAD) -python $(TOP_FLOW)/image.py)
 
 top-image: $(TOP_BUILD)/3_4_detail.odb
-	$(call top_run,image,TOP_DB_IN=$< TOP_IMAGE=runs/isq_top_place.png $(TOP_OPENROAD) -python $(TOP_FLOW)/image.py)
+	$(call top_run,image,TOP_DB_IN=$(input) TOP_IMAGE=runs/isq_top_place.png $(TOP_OPENROAD) -python $(TOP_FLOW)/image.py)
