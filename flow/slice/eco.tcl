@@ -299,31 +299,48 @@ proc swap_flavours {margin max_share max_passes} {
     return $total
 }
 
-# Where the worst path is left within margin ps of a setup miss after the
-# flavour swaps, the buffer that drives its capture register's clock pin is
-# given its next slower flavour. That delays the clock of the registers on
-# that leaf by a few ps and moves no wire. A swap stays only if the worst
-# setup slack improves and the worst hold slack over the loaded corners stays
-# at or above the smaller of its former value and hold_floor ps; otherwise it
-# is undone and the touch-up stops.
+# Where paths are left within margin ps of a setup miss after the flavour
+# swaps, the buffer that drives the clock pin of the worst one's capture
+# register is given its next slower flavour. That delays the clock of the
+# registers on that leaf by a few ps and moves no wire. A swap stays only if
+# the worst setup slack improves and the worst hold slack over the loaded
+# corners stays at or above the smaller of its former value and hold_floor
+# ps; otherwise it is undone, and that leaf is not tried again. Each try
+# counts towards max_swaps; the step ends early when no path within margin
+# has a leaf left to try.
+proc capture_leaf {end} {
+    set clock_pin [get_property $end endpoint_clock_pin]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} { return "" }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] \
+                     -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    return [[lindex $drivers 0] instance]
+}
+
 proc slow_capture_leaves {margin max_swaps hold_floor} {
     set hold_floor [sta::time_ui_sta $hold_floor]
+    set tried {}
     for {set swap 1} {$swap <= $max_swaps} {incr swap} {
-        set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max $margin]
-        if {[llength $ends] == 0} { return }
-        set clock_pin [get_property [lindex $ends 0] endpoint_clock_pin]
-        if {$clock_pin eq "" || $clock_pin eq "NULL"} { return }
-        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] \
-                         -filter "direction == output"]
-        if {[llength $drivers] != 1} { return }
-        set sta_leaf [[lindex $drivers 0] instance]
-        set leaf [sta::sta_to_db_inst $sta_leaf]
-        set master [[$leaf getMaster] getName]
-        set slower [next_flavour $master -1]
-        if {![string match BUF* $master] || $slower eq ""} {
-            puts "eco leaf: [$leaf getName] ($master) has no slower flavour"
+        set sta_leaf ""
+        foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                         -slack_max $margin] {
+            set candidate [capture_leaf $end]
+            if {$candidate eq ""} { continue }
+            set leaf [sta::sta_to_db_inst $candidate]
+            set master [[$leaf getMaster] getName]
+            if {[$leaf getName] in $tried || ![string match BUF* $master]
+                || [next_flavour $master -1] eq ""} {
+                continue
+            }
+            set sta_leaf $candidate
+            break
+        }
+        if {$sta_leaf eq ""} {
+            puts "eco leaf: no path within $margin ps has a leaf left to slow"
             return
         }
+        lappend tried [$leaf getName]
+        set slower [next_flavour $master -1]
         set setup_before [sta::worst_slack_cmd max]
         set hold_before  [sta::worst_slack_cmd min]
         replace_cell $sta_leaf $slower
@@ -337,7 +354,6 @@ proc slow_capture_leaves {margin max_swaps hold_floor} {
                   [expr {$kept ? "kept" : "undone"}]]
         if {!$kept} {
             replace_cell $sta_leaf $master
-            return
         }
     }
 }
@@ -346,19 +362,21 @@ proc slow_capture_leaves {margin max_swaps hold_floor} {
 # Round
 # ------------------------------------------------------------------------------
 
-read_sdc_propagated
+# The SDC is read once the extracted wires are in: its port budgets are
+# measured from the clock pin of mean arrival, which it picks when it is
+# read. Read on the placement estimates, it picked a pin whose arrival made
+# the broadcast paths read 4.2 ps better than at sign-off (-5.5 against
+# -9.7 ps at SS on one database); read after the SPEF, it gives sign-off's
+# figure.
 
 # Touch-up on the routed result of the round (FLAVOUR_ONLY set), timed on its
 # own extraction: wires that the round routed again can come out slower than
 # their estimates, and only a change of flavour mends them without routing.
 # It reads the functional SDC, the mode in which setup binds at sign-off.
-# With SS and FF loaded, the reference arrival of the input budgets reads
-# 240.6 ps, against 244.4 ps with SS alone as sign-off times it, so that the
-# broadcast paths read about 3.8 ps better here than at sign-off (slice
-# repair rounds 8 to 10); the leaf step's margin covers that.
 if {[info exists ::env(FLAVOUR_ONLY)]} {
-    check_constraints eco_flavour
     read_extracted
+    read_sdc_propagated
+    check_constraints eco_flavour
     set_cell_limits 1
     report_round routed
     swap_flavours $eco_flavour_margin $slvt_share_max $eco_flavour_passes
@@ -369,11 +387,12 @@ if {[info exists ::env(FLAVOUR_ONLY)]} {
     exit
 }
 
-check_constraints eco
 # Fillers are removed first: removing them after the estimate leaves the
 # estimator with stale nets, and repair then stops (EST-0104).
 remove_fillers
 read_parasitics
+read_sdc_propagated
+check_constraints eco
 if {![report_round before]} {
     puts "eco: nothing to repair"
 } else {

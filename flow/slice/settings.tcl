@@ -118,16 +118,16 @@ set route_critical_nets  10
 # eco_flavour_margin of a miss, timed on the extracted wires, and repairs
 # with buffers and sizes only the misses that are left. Slew is repaired to
 # 10% inside the kit's limits, whose misses were at most 8 ps over. The
-# touch-up, on the functional SDC, then slows at most eco_leaf_swaps leaf
-# clock buffers by a flavour, each for the worst path left within
-# eco_leaf_margin of a miss, which covers the 3.8 ps by which its session of
-# two corners reads the broadcast paths better than sign-off's session of
-# one. Each may spend hold down to eco_leaf_hold_floor, the 4 to 6 ps by
-# which flat timing reads hold inside a block worse than the block alone.
+# touch-up, on the functional SDC, then tries at most eco_leaf_swaps leaf
+# clock buffers, each slowed by a flavour for the worst path left within
+# eco_leaf_margin of a miss whose leaf has not been tried; on a clean build
+# the step had stopped at its first undone try, with three of four kept.
+# Each may spend hold down to eco_leaf_hold_floor, the 4 to 6 ps by which
+# flat timing reads hold inside a block worse than the block alone.
 set eco_flavour_margin   15
 set eco_flavour_passes   12
 set eco_leaf_margin      5
-set eco_leaf_swaps       8
+set eco_leaf_swaps       24
 set eco_leaf_hold_floor  6
 set eco_setup_margin     0
 set eco_slew_margin      10
