@@ -21,6 +21,13 @@ set place_density   0.50
 set tree_corners    {SS TT FF}
 set hold_margin     10
 set route_critical_nets 10
+# Repair can put a long-wire buffer on the straight line over a slice, up to
+# 37.6 um from the nearest channel: the legalizer's default reach of 500
+# sites and 100 rows (27 um) left one such buffer unplaced (DPL-0036, a
+# clean build's top on its own slice views). This reach, in um across and
+# up, covers half a slice's width and its whole height; that buffer then
+# went 27 um west into the channel beside its slice.
+set legal_reach     {45 125}
 
 # ------------------------------------------------------------------------------
 # Views
@@ -88,16 +95,24 @@ proc open_stage {} {
 }
 
 # Port budgets move to the mean register arrival once the tree exists, so the
-# SDC is read only after the flag is set.
-proc open_tree_stage {} {
+# SDC is read only after the flag is set. The SDC picks the clock pin of mean
+# arrival when it is read, on the parasitics loaded then: a stage that reads
+# a SPEF passes 0 and reads the SDC after it with read_tree_sdc.
+proc open_tree_stage {{with_sdc 1}} {
     global signal_layers clock_layers
     read_all_views
     read_db $::env(TOP_DB_IN)
     set_parasitics
-    set ::clock_tree_built 1
-    read_sdc $::env(TOP_SDC)
+    if {$with_sdc} {
+        read_tree_sdc
+    }
     set_cell_limits
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc read_tree_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
 }
 
 # Slew, setup and hold repair, after the tree and again on the global route.
@@ -132,4 +147,9 @@ proc report_slack_by_scene {file_name} {
     set summary [open $file_name]
     puts [read $summary]
     close $summary
+}
+
+# Detailed placement with the reach that every top stage uses.
+proc legalize {} {
+    detailed_placement -max_displacement $::legal_reach
 }

@@ -88,8 +88,7 @@ foreach entry $remote {
         -buffer_name clkbuf_remote -net_name clknet_remote
 }
 puts "remote branches buffered at their loads: [llength $remote]"
-detailed_placement
-
+legalize
 # ------------------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------------------
@@ -131,7 +130,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
         dict set counts $leaf $count
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set before $leaves
     set leaves [leaf_arrivals]
@@ -222,7 +221,7 @@ foreach {side columns} {west {0 1} east {2 3}} {
 # ------------------------------------------------------------------------------
 
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # The mean of slice pin plus insertion is brought within half a delay step of the
@@ -257,7 +256,7 @@ for {set step 1} {$step <= 20 && abs($offset) > abs($change) / 2.0} {incr step} 
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $late_pins \
         -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
         -buffer_name clkbuf_balance_$step -net_name clk_balance_$step
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set previous $offset
     set offset [slice_offset]

@@ -18,7 +18,7 @@ repair_all
 # Legal placement
 # ------------------------------------------------------------------------------
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -39,7 +39,7 @@ if {[info exists ::env(EXTRACT)]} {
     exit
 }
 
-open_tree_stage
+open_tree_stage 0
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
@@ -114,6 +114,7 @@ estimate_parasitics -placement
 foreach scene $tree_corners {
     read_spef -corner $scene $::env(TOP_SPEF)
 }
+read_tree_sdc
 report_round before
 
 set insts_before [instance_state]
@@ -441,7 +442,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+legalize
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -8,7 +8,7 @@ source [file dirname [info script]]/common.tcl
 open_stage
 global_connect
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 report_slack_by_scene $reports/route_global_before_repair.txt
 global_route -start_incremental
 repair_all
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
