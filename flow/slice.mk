@@ -162,19 +162,19 @@ $(SLICE_BUILD)/5_3_routed.odb: $(call src,$(SLICE_FLOW)/route_detail.tcl $(SLICE
 
 # Extraction runs in a session of its own, since it drops the router's patches
 # from the database it reads.
-$(SLICE_BUILD)/5_3_routed.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_3_routed.odb)
+$(SLICE_BUILD)/5_3_routed.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_3_routed.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_3_routed.odb,EXTRACT=$@,eco_extract)
 
-$(SLICE_BUILD)/5_4_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_3_routed.spef)
+$(SLICE_BUILD)/5_4_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_3_routed.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_3_routed.odb,SDC=$(SLICE_SDC_FLOW) SPEF=$(SLICE_BUILD)/5_3_routed.spef)
 	@grep -E "^eco" $(SLICE_BUILD)/eco.log
 
-$(SLICE_BUILD)/5_4_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_4_eco.odb)
+$(SLICE_BUILD)/5_4_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_4_eco.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,EXTRACT=$@,eco_extract_round)
 
 # The touch-up on the round's own extraction, with the functional SDC. The
 # DEF is written beside the database, for the stream.
-$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
+$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_4_eco.spef \
 	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/final.def,eco_flavour)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_flavour.log

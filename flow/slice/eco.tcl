@@ -17,6 +17,7 @@
 # path has no faster flavour left by a slower flavour of its leaf buffer.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_settings.tcl
 
 if {[info exists ::env(EXTRACT)]} {
     read_views $corner
