@@ -81,7 +81,9 @@ set_input_delay  {*}$fabric -min 0    [get_ports hresetn]
 # Scan chains 0 to 72 run on clk and chain 73 on hclk. The tester captures
 # scan_out only in the shift mode, with scan_en high at the shift clock. In
 # the functional mode each scan output carries the last register of its chain
-# to no receiver, so it is held to the clock period alone (no output delay).
+# to no receiver here; a chip that shares the pin with a functional output
+# gives it the share of the period that the tester's strobe takes in the
+# shift mode, 600 ps of 10 ns (6%): 71 ps of clk and 150 ps of hclk.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 73} {incr chain} {
@@ -90,11 +92,11 @@ for {set chain 0} {$chain < 73} {incr chain} {
 }
 set_input_delay  {*}$core   -max 600 $core_scan_in
 set_input_delay  {*}$core   -min 0   $core_scan_in
-set_output_delay {*}$core   -max 0   $core_scan_out
+set_output_delay {*}$core   -max 71  $core_scan_out
 set_output_delay {*}$core   -min 0   $core_scan_out
 set_input_delay  {*}$fabric -max 600 [get_ports {scan_in[73]}]
 set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[73]}]
-set_output_delay {*}$fabric -max 0   [get_ports {scan_out[73]}]
+set_output_delay {*}$fabric -max 150 [get_ports {scan_out[73]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[73]}]
 
 # Each slice's scan_in bit reaches only the scan input of the first flop of

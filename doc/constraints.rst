@@ -73,8 +73,8 @@ Ports                                 Dir     Clock    Delay
 ``ahb_*`` outputs                     out     ``hclk`` 1250 ps
 ``scan_in[72:0]``                     in      ``clk``  600 ps
 ``scan_in[73]``                       in      ``hclk`` 600 ps
-``scan_out[72:0]``, func              out     ``clk``  0 ps
-``scan_out[73]``, func                out     ``hclk`` 0 ps
+``scan_out[72:0]``, func              out     ``clk``  71 ps
+``scan_out[73]``, func                out     ``hclk`` 150 ps
 ``scan_out[72:0]``, shift             out     ``clk``  600 ps
 ``scan_out[73]``, shift               out     ``hclk`` 600 ps
 ``rst_n``                             in      async    section 5
@@ -82,10 +82,16 @@ Ports                                 Dir     Clock    Delay
 
 The tester captures ``scan_out`` only in the shift mode, with ``scan_en``
 high at the shift clock. In the functional mode a scan output carries the
-last register of its chain to no receiver, so it is held to the clock period
-alone, which keeps every such endpoint timed. With the 600 ps of the shift
-mode in the functional mode as well, the slice's own clock-to-output of up to
-565.8 ps left the top no time for its wires (top sign-off 5, -46.3 ps).
+last register of its chain to no receiver in this block. A chip that shares
+the pin with a functional output would need a budget there, and sign-off
+holds every output to a budget above zero, so the functional mode keeps the
+share of the period that the tester's strobe takes in the shift mode: 600 ps
+of 10 ns, 6%, which is 71 ps of ``clk`` and 150 ps of ``hclk``. With the
+600 ps of the shift mode in the functional mode as well, the slice's own
+clock-to-output of up to 565.8 ps left the top no time for its wires (top
+sign-off 5, -46.3 ps). Held to the clock period alone (no output delay), the
+scan outputs read 356.3 ps of slack at SS on top route 6, and a sign-off run
+on it rejected the zero budget.
 
 ``hresetn`` forces the AHB-Lite outputs to their reset values through gates,
 so an input delay of 1250 ps would leave nothing for that logic against the

@@ -52,9 +52,9 @@ AHB-Lite         ``ahb_readyout``, ``ahb_rdata[31:0]``,           out    north  
                  ``ahb_resp``
 Test control     ``test_mode``, ``scan_en``                       in     north  static  held at 0      held at 1
 Scan, core       ``scan_in[72:0]``                                in     north  clk     600 ps         600 ps
-Scan, core       ``scan_out[72:0]``                               out    north  clk     0 ps           600 ps
+Scan, core       ``scan_out[72:0]``                               out    north  clk     71 ps          600 ps
 Scan, fabric     ``scan_in[73]``                                  in     north  hclk    600 ps         600 ps
-Scan, fabric     ``scan_out[73]``                                 out    north  hclk    0 ps           600 ps
+Scan, fabric     ``scan_out[73]``                                 out    north  hclk    150 ps         600 ps
 Supply           ``VDD``, ``VSS``                                 inout  M9     --      --             --
 ================ ================================================ ====== ====== ======= ============== ==============
 

@@ -116,13 +116,19 @@ name     = "hresetn"
 input_ns = [0.0, 0.600]
 
 # Scan outputs are captured only in the shift mode. In the functional mode
-# they have no budget outside the block, so the default output budget is none
-# and every other output is named below.
+# they keep the shift mode's share of the period (600 ps of 10 ns) for a chip
+# that shares the pin: 71 ps of clk, and 150 ps of hclk on scan_out[73]. The
+# default output budget is none, and every other output is named below.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.071]
 
 [[timing.port]]
 name     = "scan_in*"
