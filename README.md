@@ -13,19 +13,19 @@ once and placed eight times around the spine of the top `isq_top`.
 
 The design is **not signed off**. Both levels are built on the frozen
 outline of the specification (section 9.1): a slice of 75.168 x 120.960 um
-and a die of 325.296 x 289.980 um. The slice's repair round of the fourth
-pass (`runs/flavour_pass.rst`) gives the cells of the paths near a setup
-miss faster flavours on the extracted wires, routes again only the nets that
-its buffers change, and slows two leaf clock buffers by a flavour. Its slice
-(slice repair round 10, commit dad3e46) reads +2.9 ps at SS and hold
-+6.6 ps at FF, and its sign-off run, slice sign-off 5 (commit e461568), gives
-**SIGNOFF PASS** at `isq_slice`: setup +2.9 ps at SS and hold +6.6 ps, with
-every other check passing. The
-top has been built on that slice's views up to global route (+11.8 ps at
-SS, functional SDC, no overflow); its routing, repair round and sign-off
-have not run on the frozen outline's final slice, so its sign-off figures
-are still those of top sign-off 5, on the first outline, with a partial run
-on the second pass (`runs/frozen_outline_pass.rst`).
+and a die of 325.296 x 289.980 um. Slice sign-off 5 (commit e461568) gives
+**SIGNOFF PASS** at `isq_slice` on slice repair round 10 (setup +2.9 ps at
+SS, hold +6.6 ps). The top built on that slice's views (top route 6) meets
+setup (+7.0 ps), hold (+5.3 ps), clock, drop, DRC and LVS in top sign-off 6,
+which fails on one slew pin (336.7 ps against 320 ps), the functional
+scan-output budget, its stale pending rows and its bookkeeping
+(`runs/clean_rebuild_pass.rst`). Round 10 cannot be rebuilt from the
+committed files: a build from an empty folder gives a clock tree with two
+buffers mirrored, and its slice ends elsewhere after the repair round. The
+fifth pass's fixes (the round's SDC read after the extracted wires, the leaf
+step, the top's legalization reach, an electrical touch-up after the top's
+round, the scan-output budget) are committed, and the clean build that
+carries them is under way; see the open list.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ and sign-off figures are those of the run named.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +2.914 ps, hold +6.626 ps (sign-off); +2.9 and +6.6 ps in the final reports |  slice repair round 10 (dad3e46), slice sign-off 5 (e461568) |
-| Core clock `clk`, top | 850 MHz at SS | this pass: setup -44.1 ps (6 endpoints, scan inputs of the top's chains into SI), output setup -6.2 ps on `iss_op` (4), hold +17.0 ps; first outline: register paths met, output setup -46.3 ps into the scan ports (which now have no output budget in the functional mode, since the tester captures them only in the shift mode), hold +9.3 ps at FF | top repair round 2, partial run (cbd6b7f); top sign-off 5 (a66bd0c) |
+| Core clock `clk`, top | 850 MHz at SS | setup +7.0 ps, output setup +9.7 ps on `iss_op`, hold +5.3 ps; flat timing of both netlists: setup -15.9 ps at SS (37 endpoints, broadcast from `u_slice_0` into `u_slice_7`), hold -3.1 ps at FF (2) | top sign-off 6 on top route 6 (7814686), `make flat-timing` on it |
 | Fabric clock `hclk` | 400 MHz | AHB-Lite paths +209 ps placed | top place 7 (cbd6b7f) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
@@ -44,15 +44,16 @@ and sign-off figures are those of the run named.
 | Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 50.8% routed (4,348 of 8,554 um2) | slice sign-off 5 goals (e461568), `scripts/check_floorplan.py` on slice repair round 10 (dad3e46) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | top place 7 (cbd6b7f) |
 | Slice clock-pin slew | at most 60 ps at TT | 40.4 ps | slice sign-off 5 (e461568) |
+| Top clock-pin slew | at most 60 ps at TT | 48.6 ps, 0 of 2,871 pins over | top sign-off 6 (7814686) |
 | SLVT share | at most 35% of cells | slice 24.0% routed (7,491 of 31,221), top 0% routed (0 of 31,409) | `scripts/check_floorplan.py` on slice repair round 10 (dad3e46), `make top-check` on top route 3 (cbd6b7f; PASS, 19 of 19 items) |
 | Scan chains | at most 400 flops, 74 chains | slice 8 of 332 or 333, top 10 of 64 to 320 (third pass); 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice (second pass) | chain lists of slice place 8 and top place 8 (b38b937); `make shift-sim` on slice repair round 5 (0c533b6) and top route 3 (cbd6b7f) |
 | Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.46% VDD, 0.33% VSS (12.20 mW) | slice sign-off 5 (e461568) |
-| Static IR drop, top | 1.4% from the bumps to the slice pins | this pass, grid trial on the routed top: 0.84% VDD, 0.80% VSS, 0.67% at the worst slice pins; first outline 1.75% and 1.90% | grid trial on top route 3 (cbd6b7f, `runs/frozen_outline_pass.rst`), top sign-off 5 (a66bd0c) |
+| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.93% VDD, 1.02% VSS at 18.51 mW | top sign-off 6 (7814686) |
 | Static IR drop, worst instance | 3% per rail at 1.25 x storm power | this pass, trial: 1.43% VDD, 1.18% VSS; first outline 2.76% and 2.75% (`make combined-drop`) | grid trial on top route 3 (cbd6b7f), top sign-off 4 (a66bd0c) |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 5 (e461568), top (9f37fa0) |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off 5 (e461568) |
 | DRC and LVS, slice | no class of error beyond a stock block's | 0 judged markers in 36 of 104 windows; LVS by tracing clean | slice sign-off 5 (e461568) |
-| DRC and LVS, top | no class of error beyond a stock block's | first outline: 0 judged markers in 186 of 928 windows; LVS by tracing clean | top sign-off 4 (a66bd0c) |
+| DRC and LVS, top | no class of error beyond a stock block's | DRC pass (258 rules), LVS pass (0 shorts, 0 of 24,102 nets open) | top sign-off 6 (7814686) |
 
 ## Status
 
@@ -67,30 +68,22 @@ The RTL is frozen at commit f0df61e (specification, section 11).
 
 Open, each with its figure in `signoff/pending` where a sign-off check holds it:
 
-- the slice's sign-off (slice sign-off 5) is on slice repair round 10, which
-  ran only the repair round's touch-up again on round 9's routed database,
-  since the stages before it read none of the changed code or settings; a
-  build of commit e461568 from an empty build folder has not been run, and
-  the clean `make signoff` of the release will be the first;
-- the top on the signed-off slice's views is built to global route only
-  (top route 5: +11.8 ps at SS with the functional SDC, no overflow, hold
-  +5.8 ps at FF with the flow SDC); the misses of the second pass's partial
-  sign-off run stay in `signoff/pending` (setup -44.1 ps and slew up to
-  444 ps on the scan input of chain 68, whose first register lay in a
-  channel; the channel registers now have chain 72, with its ports beside
-  them; -6.2 ps of output setup on `iss_op`; two clock pins at 63.5 ps, with
-  clusters now within 50 um); the drop check, DRC, LVS and flat timing have
-  not run on the frozen outline's top;
-- the second pass's top read -95.7 ps at global route on a dispatch input,
-  where hold repair with a 25 ps margin put a 254 ps delay cell ahead of the
-  input's fan-out; the margin is back at 10 ps, and the flow's constraints
-  now repair the dispatch inputs' hold against -10 ps for flat timing, which
-  no routed top has yet used;
-- flat timing on the routed netlists has not been run on this pass; on the
-  first outline it read setup -47.6 ps at SS and hold -3.8 ps at FF
-  (`make flat-timing`);
-- the levels check, which waits for a top sign-off run on the signed-off
-  slice;
+- a clean `make signoff`: the slice does not repeat from an empty build
+  folder (its clock tree stage gave two buffers the other orientation on a
+  third run from the same placed database), so slice sign-off 5 stands for a
+  database that no clean build gives. Clean build A's slice ended at
+  -9.7 ps at SS after its repair round; clean build B runs the fifth pass's
+  changes to the round (`runs/clean_rebuild_pass.rst`);
+- the top's one slew miss (336.7 ps at `_14522_/Y`, a net that the top's
+  repair round routed again), for which the electrical touch-up after the
+  round is written;
+- flat timing (`make flat-timing`) on top sign-off 6 and slice sign-off 5:
+  setup -15.9 ps at SS on broadcast paths from `u_slice_0` into
+  `u_slice_7`, and hold -3.1 ps at FF into the issue register, where the top
+  on the slice views reads +7.0 ps and +5.3 ps; the difference has not been
+  analysed;
+- the levels check, which needs the slice and top sign-off runs of one
+  build;
 - release 1.0, which waits for a clean `make signoff` with SIGNOFF PASS at
   both levels.
 
@@ -110,9 +103,10 @@ placed slice and on the synthesized top, and the four-state check. On a clean
 clone with an empty `HOME` it passed in 12.7 minutes on 15 cores (commit
 e461568), with a sign-off run sharing the machine.
 
-Every stage depends on a checksum of each source file it reads
-(`build/sig`), so a checkout redoes nothing and an edit redoes exactly the
-stages that read the file.
+Every stage depends on a checksum of each file it reads, sources and earlier
+stages' files alike (`build/sig`), so a checkout redoes nothing, an edit
+redoes exactly the stages that read the file, and a stage redone with the same
+result redoes nothing after it.
 
 | Command | What it does |
 |---|---|
