@@ -80,6 +80,11 @@ slice repair round 9        a66843d repair, route      -6.8     -10      +11.7  
 slice repair round 10       dad3e46 touch-up           +2.9     0        +6.6      0        0   n/a        flavour_pass
 slice sign-off 5            e461568 sign-off           +2.9     0        +6.6      0        0   4,310      flavour_pass
 top route 5, round 10 views dad3e46 global route       +11.8    0        +5.8      0        n/a n/a        flavour_pass
+slice round 10, rebuilt     7814686 repair, route      +2.9     0        +6.6      0        0   n/a        clean_rebuild_pass
+top route 6, round 10 views 7814686 repair, GDS        +7.0     0        +5.3      0        0   n/a        clean_rebuild_pass
+top sign-off 6              7814686 sign-off           +7.0     0        +5.3      0        0   3,312      clean_rebuild_pass
+clean build A, slice        7a867e0 repair, route      -9.7     -109     +8.1      0        0   n/a        clean_rebuild_pass
+clean build B, slice        a381fdd repair, route      -8.8     -60      +6.9      0        0   n/a        clean_rebuild_pass
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -175,3 +180,16 @@ on the global route's parasitics and hold the flow SDC's at FF after the
 global-route repair. Slice sign-off 5 is the ``signoff`` run of round 10 with
 ``--record``, on commit e461568, whose changes to the flow after dad3e46 are
 comments only; its verdict is SIGNOFF PASS.
+
+The runs of the fifth pass are listed after top route 5. Slice round 10,
+rebuilt, is ``make slice-final`` at 7814686 in the working build, whose
+repair-round databases came out byte-identical to round 10's. Top route 6
+ran the top from its clock tree to GDS on those views, and its row gives top
+sign-off 6's figures (functional SDC at SS, hold at the worst corner); that
+run was not recorded with ``--record``, and its DRC column is the sign-off
+deck's. Clean build A is ``make signoff`` from an empty build folder, begun
+at 7814686 and continued at 73ecbd9 and 7a867e0 (see the record); its row
+gives the slice's final reports. Clean build B continued that folder at
+855a3ea and a381fdd, with the settings file's signature set by hand (see the
+record), and its row gives the slice's final reports.
+

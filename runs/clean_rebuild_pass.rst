@@ -103,6 +103,15 @@ try count had started the slice again from its floorplan (stopped after
 three stages, whose databases came out identical).
 
 Clean build B ran the round with these changes. Its result is in section 7.
+In its folder, the signature of ``settings.tcl`` was set by hand to
+a381fdd's checksum, dated before the folder's first stage: the stages before
+the round had been built from 7814686's ``settings.tcl``, which differs from
+a381fdd's only in the round's section, now in ``eco_settings.tcl``, and no
+stage before the round reads a variable of that section. The three stages
+that had started again (floorplan, pins, taps) wrote databases whose
+checksums equal the earlier ones. Clean build B's folder is therefore not a
+build of one commit from empty; its top was begun at a381fdd and started
+again at 2d23724 before its clock tree had written anything.
 
 4 The top on the signed-off slice (top route 6, top sign-off 6)
 ================================================================
@@ -208,4 +217,62 @@ first attempt gave ``{1000 450}``, which the legalizer read as microns
 7 Results
 =========
 
-(filled in below as the runs end)
+Clean build B's slice, repair round at a381fdd, functional SDC, final
+reports (one corner a session):
+
+=============================== ============ ============ ============
+Figure                          Round 10     Clean A      Clean B
+=============================== ============ ============ ============
+setup, SS                       +2.9 ps      -9.7 ps      -8.8 ps
+setup TNS, SS                   0            -108.7 ps    -60.0 ps
+hold, FF                        +6.6 ps      +8.1 ps      +6.9 ps
+clock-pin slew, TT              40.4 ps      56.6 ps      55.6 ps
+=============================== ============ ============ ============
+
+Clean build B's round now read its own paths as sign-off does. Before the
+touch-up it read -14.3 ps (TNS -182.9 ps); the flavour passes swapped 114
+cells and left the worst path where it was, all SLVT; the leaf step kept
+three leaves (-14.3 to -10.9 ps in its session) and undid fourteen, whose
+swaps did not move the worst path, before no path within 5 ps had a leaf
+left. The final report then read -8.8 ps: once the leaves are slower, the
+SDC picks another clock pin of mean arrival when it is read again.
+
+The repair round does not close this slice. Its worst paths are the
+broadcast paths into the entries' ready and early flops, all SLVT, whose
+capture clock arrives about 30 ps before the reference of the port budget
+(215.5 against 245.2 ps on clean build A). The next step is at the cause:
+the entries' clock arrival against the broadcast inputs, or the broadcast
+tree's root wire (73 ps on clean build A's worst path), not more of this
+round.
+
+The electrical touch-up was run by hand on top route 6's repaired database
+(commit 7e51cc9's ``flow/top/eco.tcl`` with ``ELECTRICAL_ONLY``, in a folder
+of its own). Its session read:
+
+.. code-block:: text
+
+   electrical_before   setup   -48.6 ps  tns   -439.3 ps  hold    5.3 ps  slew misses 1  cap misses 0
+   electrical_repaired setup   -48.6 ps  tns   -439.3 ps  hold    5.3 ps  slew misses 0  cap misses 0
+   eco: 34 cells added, 58 nets changed, 24 wires removed
+
+(flow SDC; the setup figure is the scan inputs into the slices' scan pins,
+as in the round). Detailed routing of the changed nets ended with no
+violation and no antenna violation. Its first run stopped with a
+segmentation fault in ``global_route -end_incremental``, since incremental
+global routing is started in the round's path rebuild, which the touch-up
+skips; the touch-up now starts it itself.
+
+Its result was extracted in a session of its own and timed with the
+functional SDC, SS, TT and FF loaded (a session written for this check, not
+kept):
+
+.. code-block:: text
+
+   slew misses 0
+   lane_op[486]$_DFF_P_/SI  (SS)    7.57 (MET)
+   iss_op[215] (output)     (SS)    8.79 (MET)
+   u_steer_4.op_q[117]$_DFF_P_/SI   5.31 (MET, hold)
+
+against 336.7 ps at ``_14522_/Y``, +7.0 ps and +9.7 ps in top sign-off 6.
+Sign-off has not run on it, and no build has yet run the touch-up as a make
+stage.

@@ -24,8 +24,9 @@ committed files: a build from an empty folder gives a clock tree with two
 buffers mirrored, and its slice ends elsewhere after the repair round. The
 fifth pass's fixes (the round's SDC read after the extracted wires, the leaf
 step, the top's legalization reach, an electrical touch-up after the top's
-round, the scan-output budget) are committed, and the clean build that
-carries them is under way; see the open list.
+round, the scan-output budget) are committed; the clean build that carries
+them reads -8.8 ps at SS on its slice, so the slice is not closed from
+committed files. See the open list.
 
 ## Targets and results
 
@@ -72,8 +73,11 @@ Open, each with its figure in `signoff/pending` where a sign-off check holds it:
   folder (its clock tree stage gave two buffers the other orientation on a
   third run from the same placed database), so slice sign-off 5 stands for a
   database that no clean build gives. Clean build A's slice ended at
-  -9.7 ps at SS after its repair round; clean build B runs the fifth pass's
-  changes to the round (`runs/clean_rebuild_pass.rst`);
+  -9.7 ps at SS after its repair round, and clean build B, with the fifth
+  pass's changes to the round, at -8.8 ps (hold +6.9 ps): the round has no
+  more to give on the broadcast paths into the entries, whose capture clock
+  comes about 30 ps before the port budget's reference, so the next fix is
+  there (`runs/clean_rebuild_pass.rst`);
 - the top's one slew miss (336.7 ps at `_14522_/Y`, a net that the top's
   repair round routed again), for which the electrical touch-up after the
   round is written;
