@@ -220,12 +220,17 @@ cells), which moves no pin and no wire, and it times each pass on the
 extracted wires. Buffers and sizes then repair slew, what is left of setup
 and hold; only the nets that they change, and those of the cells beside the
 changed ones, are routed again. The round's result is extracted once more
-and touched up by flavour alone, with the functional SDC; where the worst
-path is left within 5 ps of a miss with every cell at its fastest flavour,
-the leaf buffer that clocks its capture register is given a slower flavour,
-as long as hold at SS and FF does not fall below the smaller of its value
-and 6 ps, the margin by which flat timing reads hold inside a block worse
-than the block alone.
+and touched up by flavour alone, with the functional SDC; where paths are
+left within 5 ps of a miss with every cell at its fastest flavour, the leaf
+buffer that clocks the worst one's capture register is given a slower
+flavour, as long as setup improves and hold at SS and FF does not fall
+below the smaller of its value and 6 ps, the margin by which flat timing
+reads hold inside a block worse than the block alone; a leaf that fails
+this is not tried again. Both sessions read the SDC after the extracted
+wires, because the SDC measures the port budgets from the clock pin of mean
+arrival that it picks when it is read. The round's settings are in
+``flow/slice/eco_settings.tcl``. On a slice built from an empty folder the
+round ends 8.8 ps short at SS (``runs/clean_rebuild_pass.rst``).
 
 The top reads the routed slice through an abstract LEF and three Liberty
 views. The LEF has the signal pins on M3 and M5, the M7 straps as the supply

@@ -148,7 +148,9 @@ Target              Stage                            Output
                     detailed routing                 ``5_2_route.odb``
 ``top-eco``         extraction                       ``5_2_route.spef``
                     repair round                     ``5_3_eco.odb``
-``top-final``       fill and supply connections      ``final.odb``, ``final.def``
+``top-final``       extraction of the round          ``5_3_eco.spef``
+                    electrical touch-up              ``5_4_electrical.odb``
+                    fill and supply connections      ``final.odb``, ``final.def``
                     stream                           ``final.gds``
 ``top-route-image`` picture of the routed top        ``runs/isq_top_route.png``
 =================== ================================ =====================================
@@ -165,3 +167,14 @@ channels; it moves clock sinks more than 40 um from their leaf buffer to the
 nearest leaf; it holds every pin to 320 ps of slew, as sign-off does, and
 repairs slew, setup and hold. Only new and resized cells are legalized, and
 only the changed nets are routed again. ``runs/top_eco.rst`` records the round.
+The round reads its SDC after the SPEF, since the SDC picks the clock pin of
+mean arrival for the port budgets when it is read.
+
+A net that the round routes again can come out longer than the wire it was
+judged on. The electrical touch-up (``ELECTRICAL_ONLY`` in
+``flow/top/eco.tcl``) therefore extracts the round's result in a session of
+its own and repairs only slew and capacitance on it, routing again only the
+nets that it changes; it writes its input unchanged when nothing misses.
+Every legalization of the top reaches 45 um across and 125 um up, so that a
+buffer that repair put over a slice reaches a channel
+(``runs/clean_rebuild_pass.rst``).
