@@ -238,12 +238,27 @@ left. The final report then read -8.8 ps: once the leaves are slower, the
 SDC picks another clock pin of mean arrival when it is read again.
 
 The repair round does not close this slice. Its worst paths are the
-broadcast paths into the entries' ready and early flops, all SLVT, whose
-capture clock arrives about 30 ps before the reference of the port budget
-(215.5 against 245.2 ps on clean build A). The next step is at the cause:
-the entries' clock arrival against the broadcast inputs, or the broadcast
-tree's root wire (73 ps on clean build A's worst path), not more of this
-round.
+broadcast paths into the entries' ready and early flops, all SLVT. On clean
+build A's worst path the input budget counts from a clock arrival of
+245.2 ps (the reference pin, late) and the capture register's clock arrives
+at 215.5 ps (early): the 5% derates on a clock of about 240 ps insertion
+take some 24 ps of the broadcast budget before any logic. A session on
+clean build B's final database (SS, its own SPEF, functional SDC; late
+arrivals at the register clock pins) read:
+
+.. code-block:: text
+
+   mean_clock_arrival clk                225.8 ps
+   entry ready and early flops, 144      mean 251.0 ps  (235.6 to 270.1)
+   other entry registers, 960            mean 244.4 ps
+   other registers, 1,556                mean 243.9 ps
+   entry clock gates' CLK pins, 24       mean 116.0 ps
+
+The slice's clock insertion delay is therefore one lever: with 5% late
+and 5% early, every 10 ps taken off it gives about 1 ps of broadcast budget
+back. The entries' ready and early flops already sit later than the other
+registers, which helps them. The broadcast tree's root wire (73 ps on clean build A's worst path) is the
+other part of that path. The next step is there, not more of this round.
 
 The electrical touch-up was run by hand on top route 6's repaired database
 (commit 7e51cc9's ``flow/top/eco.tcl`` with ``ELECTRICAL_ONLY``, in a folder
