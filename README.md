@@ -75,9 +75,10 @@ Open, each with its figure in `signoff/pending` where a sign-off check holds it:
   database that no clean build gives. Clean build A's slice ended at
   -9.7 ps at SS after its repair round, and clean build B, with the fifth
   pass's changes to the round, at -8.8 ps (hold +6.9 ps): the round has no
-  more to give on the broadcast paths into the entries, whose capture clock
-  comes about 30 ps before the port budget's reference, so the next fix is
-  there (`runs/clean_rebuild_pass.rst`);
+  more to give on the broadcast paths into the entries, where the 5% clock
+  derates on a tree of about 240 ps insertion take some 24 ps of the input
+  budget, so the next fix is the slice's insertion delay and the broadcast
+  root wire (`runs/clean_rebuild_pass.rst`);
 - the top's one slew miss (336.7 ps at `_14522_/Y`, a net that the top's
   repair round routed again), for which the electrical touch-up after the
   round is written;
