@@ -291,3 +291,10 @@ kept):
 against 336.7 ps at ``_14522_/Y``, +7.0 ps and +9.7 ps in top sign-off 6.
 Sign-off has not run on it, and no build has yet run the touch-up as a make
 stage.
+
+Clean build B's top, begun again at 2d23724, reached global route at
+this pass's stop: with the flow SDC, setup -60.8 ps at SS (the scan inputs
+into the slices' scan pins, timed at the functional period) and hold
++10.1 ps at FF after its repair, with the same 20 extra iterations of the
+global router as top route 6. Its detailed routing was stopped with the
+pass.

@@ -105,8 +105,8 @@ The test command is `make check`, which `.ci/run` calls. It runs
 `signoff --only lock,design,bench`, mutants and coverage beside the slice flow
 through placement with its floorplan and scan check, `signoff --early` on the
 placed slice and on the synthesized top, and the four-state check. On a clean
-clone with an empty `HOME` it passed in 12.7 minutes on 15 cores (commit
-e461568), with a sign-off run sharing the machine.
+clone with an empty `HOME` it passed in 12.1 minutes on 15 cores (commit
+9738fa1), with a clean build sharing the machine.
 
 Every stage depends on a checksum of each file it reads, sources and earlier
 stages' files alike (`build/sig`), so a checkout redoes nothing, an edit
