@@ -143,19 +143,22 @@ if {$electrical_only} {
 # extracted wire from the SPEF again: a scan output merged from three nets
 # read the 20 um of the first for its 240 um, and sign-off then found 784 ps
 # of slew there. Such nets are renamed, so that they keep their estimates.
-set renamed 0
-dict for {name pins} [net_state] {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne $pins} {
-        [$block findNet $name] rename eco_net_$renamed
-        incr renamed
+# The touch-up has changed nothing by here, so its parasitics stand as read.
+if {!$electrical_only} {
+    set renamed 0
+    dict for {name pins} [net_state] {
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne $pins} {
+            [$block findNet $name] rename eco_net_$renamed
+            incr renamed
+        }
     }
+    puts "eco: $renamed changed nets renamed"
+    estimate_parasitics -placement
+    foreach scene $tree_corners {
+        read_spef -corner $scene $::env(TOP_SPEF)
+    }
+    report_round ${round}_rebuilt
 }
-puts "eco: $renamed changed nets renamed"
-estimate_parasitics -placement
-foreach scene $tree_corners {
-    read_spef -corner $scene $::env(TOP_SPEF)
-}
-report_round ${round}_rebuilt
 
 # Sign-off holds every pin to 320 ps at SS, slice pins too, whose views allow
 # more; the SDC limit makes repair see the same bound.
