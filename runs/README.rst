@@ -120,8 +120,9 @@ started with ``--record`` but stopped in DRC, its last check, after 16
 minutes, so it gave no DRC verdict and recorded no figures; its DRC column
 counts the routing check's violations.
 ``isq_slice_routed.png`` shows the slice after its repair round, and
-``isq_top_route.png`` the top after its repair round (try 7, the layout of
-top sign-off 4).
+``isq_top_route.png`` the top after its repair round (top route 6, the
+layout of top sign-off 6, drawn by ``flow/top/image.py`` on its
+``final.odb``).
 
 Top sign-off 2 is the first full ``signoff`` run of the top, DRC included,
 on the databases of top route 2, with ``--record``; its DRC column counts the

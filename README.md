@@ -9,7 +9,7 @@ on their own port in every cycle. Configuration registers and event counters
 sit behind AHB-Lite on the fabric clock. The slice `isq_slice` is hardened
 once and placed eight times around the spine of the top `isq_top`.
 
-![Routed top of the second pass on the frozen outline: eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
+![Routed top of top route 6 (commit 7814686) on the signed-off slice views: eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
 
 The design is **not signed off**. Both levels are built on the frozen
 outline of the specification (section 9.1): a slice of 75.168 x 120.960 um
