@@ -19,7 +19,16 @@
 #     paths are left as they are.
 #   - Clock sinks far from their leaf buffer, which break the clock slew
 #     limit: each is moved to the nearest leaf buffer of the same clock.
-#   - Slew, setup and hold, repaired on the SPEF at every corner.
+#   - The slice clock branch, balanced again on the extracted wires
+#     (eco_timing.tcl).
+#   - Slew, setup and hold, repaired on the SPEF at every corner, after a
+#     flavour pass that gives LVT to the RVT cells of every path within
+#     eco_flavour_margin of a setup miss (eco_timing.tcl).
+#
+# The electrical touch-up, on the round's own routed and extracted result,
+# repairs slew and capacitance, gives a larger drive to the driver of any net
+# that repair_design leaves over a slew limit, repairs hold, and makes a last
+# flavour pass, which moves no wire.
 #
 # The routed database is extracted in a session of its own (EXTRACT set),
 # since extraction drops the router's patches from the database it reads.
@@ -28,6 +37,17 @@
 # again, with the rest of the routing left as it is.
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_timing.tcl
+
+# Flavour passes treat every path within this many ps of a setup miss at SS.
+# Flat timing of clean build C read the worst broadcast path 7.5 ps worse
+# than the top on the slice views; the round's margin covers that, and the
+# touch-up's covers what its own rerouted nets may take.
+set eco_flavour_margin      15
+set electrical_flavour_margin 10
+set eco_flavour_passes      8
+# Hold margin of the touch-up, on the wires that the round routed
+set electrical_hold_margin  5
 
 if {[info exists ::env(EXTRACT)]} {
     read_views
@@ -65,10 +85,12 @@ proc report_round {name} {
     report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.txt
 }
 
+# A cell's state is its outline, place and orientation: a change of flavour
+# keeps all three, so the cell stays locked and its wires stay in place.
 proc instance_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set state [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $state
 }
@@ -110,11 +132,28 @@ proc inst_xy {inst} {
 
 # Estimates first, so that the nets the round changes have wires; the SPEF
 # then replaces them on every net it holds (see the slice's repair round).
-estimate_parasitics -placement
-foreach scene $tree_corners {
-    read_spef -corner $scene $::env(TOP_SPEF)
+# They are read again after each change of cells, since a swapped cell left
+# the estimator's nets stale in the slice's round (EST-0104).
+proc read_round_parasitics {} {
+    global tree_corners
+    estimate_parasitics -placement
+    foreach scene $tree_corners {
+        read_spef -corner $scene $::env(TOP_SPEF)
+    }
 }
+read_round_parasitics
 read_tree_sdc
+# The flow SDC leaves scan_en free, so that shift paths get hold repair, and
+# so times the slice scan inputs against the functional period, where the
+# functional SDC holds them false (the reason and its proof are given
+# there). Their setup is timed in the shift mode at sign-off (+556.6 ps at SS
+# in flat timing of clean build C). The round spent its setup repair on them
+# (-191.1 ps at u_slice_0 from scan_in[1]) and left the broadcast paths, so
+# their setup is set aside here; their hold stays.
+proc set_repair_exceptions {} {
+    set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+}
+set_repair_exceptions
 set electrical_only [info exists ::env(ELECTRICAL_ONLY)]
 set round [expr {$electrical_only ? "electrical" : "eco"}]
 report_round ${round}_before
@@ -124,9 +163,9 @@ set nets_before  [net_state]
 
 # The round proper rebuilds the scan paths and moves far clock sinks
 # (eco_paths.tcl). The electrical touch-up (ELECTRICAL_ONLY set), on the
-# round's own routed and extracted result, repairs only slew and capacitance:
-# a net that the round routed again can come out longer than the estimate
-# that it was repaired on (u_steer_7.op_q[85] went from 19.0 to 24.9 fF and
+# round's own routed and extracted result, repairs slew, capacitance and
+# hold, and swaps flavours: a net that the round routed again can come out
+# longer than the estimate that it was repaired on (u_steer_7.op_q[85] went from 19.0 to 24.9 fF and
 # 337 ps of slew at sign-off, top route 6).
 if {$electrical_only} {
     global_route -start_incremental
@@ -153,11 +192,11 @@ if {!$electrical_only} {
         }
     }
     puts "eco: $renamed changed nets renamed"
-    estimate_parasitics -placement
-    foreach scene $tree_corners {
-        read_spef -corner $scene $::env(TOP_SPEF)
-    }
+    read_round_parasitics
     report_round ${round}_rebuilt
+    balance_slice_clocks
+    read_round_parasitics
+    report_round ${round}_balanced
 }
 
 # Sign-off holds every pin to 320 ps at SS, slice pins too, whose views allow
@@ -165,9 +204,18 @@ if {!$electrical_only} {
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10
 if {!$electrical_only} {
+    swap_flavours $eco_flavour_margin $eco_flavour_passes
+    read_round_parasitics
+    report_round ${round}_flavours
     repair_timing -setup -setup_margin 10 -skip_buffer_removal
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin $hold_margin
+} else {
+    upsize_slew_drivers 3
+    swap_flavours $electrical_flavour_margin $eco_flavour_passes
+    read_round_parasitics
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $electrical_hold_margin
 }
 report_round ${round}_repaired
 if {$electrical_only && [instance_state] eq $insts_before && [net_state] eq $nets_before} {
