@@ -155,7 +155,9 @@ $(TOP_BUILD)/5_2_route.odb: $(call src,$(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/rout
 $(TOP_BUILD)/5_2_route.spef: $(call src,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/common.tcl)
 	$(call top_run,5_3_extract,TOP_DB_IN=$(input) EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
-$(TOP_BUILD)/5_3_eco.odb: $(call src,$(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_paths.tcl $(TOP_TREE_DEPS))
+TOP_ECO_DEPS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_TREE_DEPS)
+
+$(TOP_BUILD)/5_3_eco.odb: $(call src,$(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco_paths.tcl $(TOP_ECO_DEPS))
 	$(call top_run,5_3_eco,TOP_DB_IN=$(TOP_BUILD)/5_2_route.odb TOP_SPEF=$(input) TOP_DB_OUT=$@ \
 	    $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/eco.tcl)
 	@grep -E "^eco" $(TOP_LOGS)/5_3_eco.log
@@ -164,7 +166,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(call src,$(TOP_BUILD)/5_2_route.spef $(TOP_FLOW)/eco
 $(TOP_BUILD)/5_3_eco.spef: $(call src,$(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/common.tcl)
 	$(call top_run,5_4_extract,TOP_DB_IN=$(input) EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
-$(TOP_BUILD)/5_4_electrical.odb: $(call src,$(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco.tcl $(TOP_TREE_DEPS))
+$(TOP_BUILD)/5_4_electrical.odb: $(call src,$(TOP_BUILD)/5_3_eco.spef $(TOP_ECO_DEPS))
 	$(call top_run,5_4_electrical,TOP_DB_IN=$(TOP_BUILD)/5_3_eco.odb TOP_SPEF=$(input) TOP_DB_OUT=$@ \
 	    ELECTRICAL_ONLY=1 $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/eco.tcl)
 	@grep -E "^electrical" $(TOP_LOGS)/5_4_electrical.log
