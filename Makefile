@@ -102,21 +102,50 @@ clock-gates: $(CLOCK_GATES_DB)
 # ------------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, and the target fails at the
-# end if any did, so that one run gives every verdict.
-SIGNOFF_STEPS := \
-    "signoff run signoff/isq_slice.toml -j $(THREADS) --out $(BUILD)/signoff/isq_slice" \
-    "signoff run signoff/isq_top.toml -j $(THREADS) --out $(BUILD)/signoff/isq_top" \
-    "$(MAKE) shift-sim SHIFT_SLICE_DB=$(SLICE_BUILD)/final.odb SHIFT_TOP_DB=$(TOP_BUILD)/final.odb" \
-    "$(MAKE) four-state" \
-    "$(MAKE) flat-timing" \
-    "$(MAKE) combined-drop" \
-    "$(MAKE) top-check TOP_CHECK_DB=$(TOP_BUILD)/final.odb" \
-    "$(MAKE) slice-check" \
-    "$(MAKE) clock-gates CLOCK_GATES_DB=$(SLICE_BUILD)/final.odb"
+# end if any did, so that one run gives every verdict. A step keeps its output
+# in build/signoff/steps/NAME.log and its exit status in NAME.rc, and never
+# stops make itself. The slice's sign-off starts as soon as the slice is final,
+# beside the top's flow; the top's sign-off waits for it, since its levels
+# check reads the slice's folder. The checks on the final databases run beside
+# the top's sign-off, and the two that read both sign-off folders (flat timing
+# and combined drop) after it. With make -j2 this takes the slice's sign-off
+# and the database checks off the longest chain.
+STEP_DIR := $(BUILD)/signoff/steps
 
-signoff: slice-final top-final
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+define signoff_step
+	@mkdir -p $(STEP_DIR)
+	@rm -f $(STEP_DIR)/$(1).rc
+	@echo "== $(1): $(2)"
+	@$(2) > $(STEP_DIR)/$(1).log 2>&1; echo $$? > $(STEP_DIR)/$(1).rc; \
+	    tail -$(3) $(STEP_DIR)/$(1).log; echo "== $(1) exit $$(cat $(STEP_DIR)/$(1).rc)"
+endef
+
+SIGNOFF_STEP_NAMES := isq_slice isq_top shift-sim four-state top-check slice-check clock-gates \
+                      flat-timing combined-drop
+
+.PHONY: signoff-slice signoff-top signoff-databases signoff-boundary
+
+signoff-slice: slice-final
+	$(call signoff_step,isq_slice,signoff run signoff/isq_slice.toml -j $(THREADS) --out $(BUILD)/signoff/isq_slice,3)
+
+signoff-top: top-final signoff-slice
+	$(call signoff_step,isq_top,signoff run signoff/isq_top.toml -j $(THREADS) --out $(BUILD)/signoff/isq_top,3)
+
+signoff-databases: slice-final top-final
+	$(call signoff_step,shift-sim,$(MAKE) -j1 shift-sim SHIFT_SLICE_DB=$(SLICE_BUILD)/final.odb SHIFT_TOP_DB=$(TOP_BUILD)/final.odb,4)
+	$(call signoff_step,four-state,$(MAKE) -j1 four-state,4)
+	$(call signoff_step,top-check,$(MAKE) -j1 top-check TOP_CHECK_DB=$(TOP_BUILD)/final.odb,4)
+	$(call signoff_step,slice-check,$(MAKE) -j1 slice-check,4)
+	$(call signoff_step,clock-gates,$(MAKE) -j1 clock-gates CLOCK_GATES_DB=$(SLICE_BUILD)/final.odb,4)
+
+signoff-boundary: signoff-top signoff-slice
+	$(call signoff_step,flat-timing,$(MAKE) -j4 flat-timing,12)
+	$(call signoff_step,combined-drop,$(MAKE) -j1 combined-drop,12)
+
+signoff: signoff-slice signoff-top signoff-databases signoff-boundary
+	@failed=0; for step in $(SIGNOFF_STEP_NAMES); do \
+	    rc=$$(cat $(STEP_DIR)/$$step.rc 2>/dev/null || echo missing); \
+	    echo "signoff step $$step: exit $$rc"; [ "$$rc" = 0 ] || failed=1; \
 	done; exit $$failed
 
 # ------------------------------------------------------------------------------
