@@ -14,7 +14,11 @@
 # therefore first swaps flavours, which changes no wire, on every path within
 # eco_flavour_margin of a miss, timed on the extracted wires, and repairs
 # with buffers and sizes only the misses that are left. Slew is repaired to
-# 10% inside the kit's limits, whose misses were at most 8 ps over. The
+# 20% inside the kit's limits: at 10%, clean build E's round left five pins
+# over 320 ps at FF once routed (325.5 ps at worst, on a repair buffer's net
+# across the slice's height, 13% over the 288 ps it was repaired to on its
+# estimate); at 20% the same round, run on that build's routed slice, left
+# none. The
 # touch-up, on the functional SDC, then tries at most eco_leaf_swaps leaf
 # clock buffers, each slowed by a flavour for the worst path left within
 # eco_leaf_margin of a miss whose leaf has not been tried; on a clean build
@@ -27,7 +31,7 @@ set eco_leaf_margin      5
 set eco_leaf_swaps       24
 set eco_leaf_hold_floor  6
 set eco_setup_margin     0
-set eco_slew_margin      10
+set eco_slew_margin      20
 # Cells within this many um of a new, moved or resized cell have their nets
 # routed again with it, since the new cell may take their pins' access.
 set eco_access_halo      0.1
