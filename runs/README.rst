@@ -89,6 +89,11 @@ clean build C, slice GRT    da89f86 global route       -0.1     -0.1     +6.9   
 clean build C, slice        d4491ba repair, route      +1.2     0        +6.6      0        0   n/a        clean_build_c
 slice sign-off 6            f235b91 sign-off           +1.2     0        +6.6      0        0   4,336      clean_build_c
 top sign-off 7              e520fcc sign-off           -20.0    n/a      -0.5      0        0   3,482      clean_build_c
+clean build E, slice        a0e7d71 repair, route      +9.1     0        +11.3     0        0   n/a        clean_build_e
+slice sign-off 7            a0e7d71 sign-off           +9.1     0        +11.3     0        0   4,335      clean_build_e
+slice round trial, 20%      b582668 repair, route      +8.1     0        +11.3     0        0   n/a        clean_build_e
+clean build E, top round    678e5b4 repair, route      +11.2    0        +9.7      0        n/a n/a        clean_build_e
+top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        n/a n/a        clean_build_e
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -124,9 +129,9 @@ started with ``--record`` but stopped in DRC, its last check, after 16
 minutes, so it gave no DRC verdict and recorded no figures; its DRC column
 counts the routing check's violations.
 ``isq_slice_routed.png`` shows the slice after its repair round, and
-``isq_top_route.png`` the top after its repair round (top route 6, the
-layout of top sign-off 6, drawn by ``flow/top/image.py`` on its
-``final.odb``).
+``isq_top_route.png`` the top after its repair round and electrical
+touch-up (clean build E, the layout of top sign-off 8, drawn by
+``flow/top/image.py`` on its ``final.odb``).
 
 Top sign-off 2 is the first full ``signoff`` run of the top, DRC included,
 on the databases of top route 2, with ``--record``; its DRC column counts the
@@ -209,3 +214,18 @@ the pending file; its verdict is SIGNOFF PASS.
 Top sign-off 7 is ``signoff run signoff/isq_top.toml -j 10 --record`` on
 clean build C's top, at e520fcc; its verdict is SIGNOFF FAIL (see the
 record).
+
+The runs of the seventh pass are listed after top sign-off 7. Clean build E
+is ``make signoff`` from an empty build folder on a new machine, begun at
+a0e7d71 and continued at 1aea54b and 678e5b4, whose changes after a0e7d71
+are the ``signoff`` target and the top's global placement (see the record).
+Its slice row gives the final reports, and slice sign-off 7 is the slice's
+``signoff`` step of that make, without ``--record``; its verdict is FAIL, on
+five slew pins at FF. The slice round trial ran the round and touch-up of
+b582668 by hand on that build's routed slice, and its row gives the
+touch-up's own figures (functional SDC, SS setup and FF hold). The top round
+row gives the electrical touch-up's figures on the round's routed database
+after its repair (flow SDC with the scan inputs set aside), before the
+touch-up's own routing. Top sign-off 8's row gives its timing reports at
+SS and FF on the slice views, read before its last checks ended; its DRC and
+area columns were not read.

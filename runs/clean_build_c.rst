@@ -191,4 +191,5 @@ is open on its two pending slew pins. The levels item failed because slice
 sign-off 6 was being run again into its folder while the top's run read it;
 ``signoff run signoff/isq_top.toml --only levels`` right after, on the same
 folders, passed (that run is no sign-off). The routed top picture
-``runs/isq_top_route.png`` is drawn from this build's ``final.odb``.
+``runs/isq_top_route.png`` was drawn from this build's ``final.odb``
+(it now shows clean build E's top).

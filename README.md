@@ -9,25 +9,23 @@ on their own port in every cycle. Configuration registers and event counters
 sit behind AHB-Lite on the fabric clock. The slice `isq_slice` is hardened
 once and placed eight times around the spine of the top `isq_top`.
 
-![Routed top of clean build C (commit d4491ba, top sign-off 7): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
+![Routed top of clean build E (top flow at 678e5b4, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
 
 The design is **not signed off**. Both levels are built on the frozen
 outline of the specification (section 9.1): a slice of 75.168 x 120.960 um
-and a die of 325.296 x 289.980 um. The slice is closed from committed files:
-clean build C, `make signoff` from an empty build folder (flow at d4491ba),
-gives **SIGNOFF PASS** at `isq_slice` in slice sign-off 6 (f235b91, with
-`--record`): setup +1.2 ps at SS, hold +6.6 ps, clock-pin slew 51.5 ps at TT
-(`runs/clean_build_c.rst`). Its placement and clock tree give the same DEF
-as clean build B's, so the slice repeats from an empty folder. The slice
-views now carry the input slew they are valid for and the fast view the
-shortest clock-to-output paths, which explains why the top on the views read
-the boundary better than flat timing; hold on the views now reads worse than
-flat, setup still 7.5 ps better (`runs/boundary_views.rst`).
-The top of the same build (top sign-off 7, e520fcc) fails on setup at SS,
--20.0 ps on 3 broadcast endpoints from `u_slice_0` into `u_slice_7`, and on
-hold at FF, -0.5 ps on one issue-register endpoint; flat timing of the two
-reads setup -27.5 ps at SS (82 endpoints) and hold +3.0 ps at FF. The
-release is therefore not made (`runs/clean_build_c.rst`).
+and a die of 325.296 x 289.980 um. Clean build E, `make signoff` from an
+empty build folder on a new machine (slice flow at a0e7d71, top flow at
+678e5b4), gives slice sign-off 7: setup +9.1 ps at SS and hold +11.3 ps,
+with **SIGNOFF FAIL** on electrical only, five pins of one repair buffer's
+net at 325.5 ps against the kit's 320 ps at FF. The fix, a slew repair
+margin of 20% in the slice's round (b582668), left no slew miss when that
+round was run by hand on the same routed slice; it takes effect in the next
+build. The clock tree of this build is not clean build C's, so clean build
+C's slice PASS (slice sign-off 6, f235b91) did not repeat on this machine
+(`runs/clean_build_e.rst`). The top of clean build E is in the same record
+(top sign-off 8: setup +11.0 ps at SS, hold +9.7 ps at FF and no slew
+miss on the slice views, read off its reports before its last checks had
+ended; flat timing of the build had not run). The release is therefore not made.
 
 ## Targets and results
 
@@ -36,8 +34,8 @@ and sign-off figures are those of the run named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +1.199 ps, hold +6.603 ps (sign-off); +1.2 and +6.6 ps in the final reports | clean build C (d4491ba), slice sign-off 6 (f235b91) |
-| Core clock `clk`, top | 850 MHz at SS | setup -20.0 ps at SS (3 endpoints), hold -0.5 ps at FF (1); flat timing of both netlists: setup -27.5 ps at SS (82 endpoints, broadcast from `u_slice_0` into `u_slice_7`), hold +3.0 ps at FF | top sign-off 7 on clean build C (e520fcc), `make flat-timing` on it |
+| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +9.106 ps, hold +11.303 ps (sign-off; FAIL on 5 FF slew pins, 325.5 ps against 320 ps); +9.1 and +11.3 ps in the final reports | clean build E (a0e7d71), slice sign-off 7 |
+| Core clock `clk`, top | 850 MHz at SS | setup +11.0 ps at SS, hold +9.7 ps at FF on the slice views (timing reports; verdict not read); flat timing of clean build C: setup -27.5 ps at SS (82 endpoints), hold +3.0 ps at FF | top sign-off 8 on clean build E (678e5b4); `make flat-timing` on clean build C |
 | Fabric clock `hclk` | 400 MHz | AHB-Lite paths +209 ps placed | top place 7 (cbd6b7f) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
@@ -45,11 +43,11 @@ and sign-off figures are those of the run named.
 | Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 16,458 synthesized | top synthesis (f0d9416) |
 | Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.1% routed (4,375 of 8,554 um2) | slice sign-off 6 goals (f235b91), `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | top place 7 (cbd6b7f) |
-| Slice clock-pin slew | at most 60 ps at TT | 51.5 ps | slice sign-off 6 (f235b91) |
+| Slice clock-pin slew | at most 60 ps at TT | 54.7 ps | slice sign-off 7 (clean build E, a0e7d71) |
 | Top clock-pin slew | at most 60 ps at TT | 42.2 ps, 0 of 2,871 pins over | top sign-off 7 (e520fcc) |
 | SLVT share | at most 35% of cells | slice 24.6% routed (7,710 of 31,378), top 0% routed (0 of 31,409) | `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba), `make top-check` on top route 3 (cbd6b7f; PASS, 19 of 19 items) |
 | Scan chains | at most 400 flops, 74 chains | slice 8 of 332 or 333, top 10 of 64 to 320 (third pass); 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice (second pass) | chain lists of slice place 8 and top place 8 (b38b937); `make shift-sim` on slice repair round 5 (0c533b6) and top route 3 (cbd6b7f) |
-| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.45% VDD, 0.33% VSS (12.32 mW) | slice sign-off 6 (f235b91) |
+| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.47% VDD, 0.34% VSS (12.30 mW) | slice sign-off 7 (clean build E, a0e7d71) |
 | Static IR drop, top | 1.4% from the bumps to the slice pins | 0.66% VDD, 0.74% VSS at 18.91 mW | top sign-off 7 (e520fcc) |
 | Static IR drop, worst instance | 3% per rail at 1.25 x storm power | this pass, trial: 1.43% VDD, 1.18% VSS; first outline 2.76% and 2.75% (`make combined-drop`) | grid trial on top route 3 (cbd6b7f), top sign-off 4 (a66bd0c) |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 6 (f235b91), top (9f37fa0) |
@@ -70,20 +68,25 @@ The RTL is frozen at commit f0df61e (specification, section 11).
 
 Open, each with its figure in `signoff/pending` where a sign-off check holds it:
 
-- top setup at SS: -20.0 ps on the broadcast from `u_slice_0` to
-  `u_slice_7` (top sign-off 7), whose eight top repeaters, six of them RVT,
-  take 405 ps across the die; the top's repair round, timing on the flow
-  SDC, spent itself on scan inputs that are false in the functional mode.
-  The next fix is a flavour pass on the top's broadcast repeaters in the
-  round, on the functional SDC;
-- top hold at FF: -0.5 ps into `u_issue_out.op_q[175]` (top sign-off 7),
-  left by the electrical touch-up, which repairs slew only; flat timing
-  reads +3.0 ps there;
-- flat timing: setup -27.5 ps at SS (82 endpoints), 7.5 ps worse than the
-  top on the views; that difference has not been analysed;
-- the slice's thin margin (+1.2 ps at SS): its broadcast capture registers
-  are clocked about 39 ps ahead of the mean arrival that the port budget
-  counts from, most of it the 5% derates on a tree of about 240 ps;
+- slice slew at FF: five pins over 320 ps, worst 325.5 ps (slice sign-off
+  7, clean build E), on one repair buffer's net across the slice; the
+  round's slew margin is now 20% (b582668), which left none in a trial on
+  the same routed slice (`runs/clean_build_e.rst`), and takes effect in the
+  next clean build;
+- the top: top sign-off 8 of clean build E reads setup +11.0 ps at SS
+  (the broadcast from `u_slice_0` into `u_slice_7`, -20.0 ps in top
+  sign-off 7, now +13.6 ps), hold +9.7 ps at FF and no slew miss, after the
+  round of 38de3aa (slice clock branch balanced on the extracted wires,
+  scan inputs set aside in the round, LVT for paths within 15 ps of a
+  miss); its verdict line was not read, and it ran on a slice that fails
+  its own sign-off;
+- flat timing: setup -27.5 ps at SS (82 endpoints) on clean build C, 7.5 ps
+  worse than the top on the views; in flat timing the capture flops in
+  `u_slice_7` are clocked 167 ps after the slice's pin, where the view's
+  insertion is 220 ps (`runs/clean_build_e.rst`); flat timing of clean
+  build E had not run when this was written;
+- the slice's clock tree did not repeat clean build C's on a new machine,
+  though its placement did;
 - release 1.0, which waits for SIGNOFF PASS at both levels from one clean
   `make signoff`.
 
