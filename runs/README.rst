@@ -93,7 +93,7 @@ clean build E, slice        a0e7d71 repair, route      +9.1     0        +11.3  
 slice sign-off 7            a0e7d71 sign-off           +9.1     0        +11.3     0        0   4,335      clean_build_e
 slice round trial, 20%      b582668 repair, route      +8.1     0        +11.3     0        0   n/a        clean_build_e
 clean build E, top round    678e5b4 repair, route      +11.2    0        +9.7      0        n/a n/a        clean_build_e
-top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        n/a n/a        clean_build_e
+top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        0   3,456      clean_build_e
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -227,5 +227,6 @@ touch-up's own figures (functional SDC, SS setup and FF hold). The top round
 row gives the electrical touch-up's figures on the round's routed database
 after its repair (flow SDC with the scan inputs set aside), before the
 touch-up's own routing. Top sign-off 8's row gives its timing reports at
-SS and FF on the slice views, read before its last checks ended; its DRC and
-area columns were not read.
+SS and FF on the slice views; its verdict is FAIL (levels, record and stale
+pending rows), and its area is the command's cell area of the top's own
+cells.

@@ -214,8 +214,7 @@ Electrical touch-up after repair                setup +11.2 ps, hold
 The round's figures are on the flow SDC with the slice scan inputs set
 aside, and the touch-up's before its own routing of the two resized cells.
 Top sign-off 8 began once the top's ``final.gds`` was written. Its slack
-and electrical checks, read off its log and its timing reports while its
-last checks (DRC among them) were still running:
+and electrical checks, read off its log and its timing reports:
 
 - setup at SS in func: worst +11.0 ps (``scan_in[65]`` into
   ``u_steer_0.op_q[0]``), then +12.4 ps from ``u_slice_3`` into
@@ -228,9 +227,36 @@ last checks (DRC among them) were still running:
   "nothing fails under the pending row ...: remove the row" for the top's
   rows of setup, hold and slew, which were then removed.
 
-Its verdict line, flat timing and combined drop of this build were not
-read before this record was written (they come after it in the same
-make). The routed top picture ``runs/isq_top_route.png`` is drawn from this
+Its verdict line, with the rows above still in ``signoff/pending`` when it
+ran::
+
+    SIGNOFF FAIL isq_top (not signed off): 25 passed; failed: slack,
+    electrical, levels, record; not applicable: lock, frozen, antenna,
+    rebuilt, faults
+
+The levels item failed because slice sign-off 7 failed. The record item
+failed on two figures against top sign-off 7's recorded ones: setup_slack_ns
+0.011019 against -0.020048 and power_mw 117.29 against 18.914 (the power
+check now counts each slice with the 12.3 mW of its own run). DRC and LVS
+passed.
+
+The make's other steps: shift simulation, four-state, top and slice
+floorplan checks, clock-gate check and combined drop passed (worst instance
+1.386% VDD at ``u_slice_0`` and 1.120% VSS at ``u_slice_2``, at 1.25 times
+the storm power). Flat timing failed:
+
+======================= ============ ========= ====================
+Session                 Worst (ps)   TNS (ps)  Failing endpoints
+======================= ============ ========= ====================
+SS func setup           -8.0         -81.2     25
+SS shift setup          +554.8       0         0
+FF func hold            +9.7         0         0
+FF shift hold           +9.7         0         0
+======================= ============ ========= ====================
+
+The broadcast from ``u_slice_0`` to ``u_slice_7`` reads +8.3 ps flat
+(-21.5 ps on clean build C); the 25 failing endpoints were not analysed.
+The routed top picture ``runs/isq_top_route.png`` is drawn from this
 build's ``final.odb``.
 
 7 What is left
@@ -239,11 +265,10 @@ build's ``final.odb``.
 - The slice's slew at FF: five pins over 320 ps in slice sign-off 7. The
   fix (b582668) was run only as a trial; the next clean build redoes the
   slice from its round and the top from its clock tree on the new views.
-- Top sign-off 8's verdict, flat timing and combined drop of clean build
-  E: not read when this record was written. The top's timing on the views
-  now passes with the slice of this build, whose own sign-off fails on the
-  slew pins, so the top is to be signed off again on the next build's
-  slice.
+- Flat timing of clean build E: -8.0 ps at SS on 25 endpoints, not
+  analysed. The top's timing on the views passes with the slice of this
+  build, whose own sign-off fails on the slew pins, so the top is to be
+  signed off again on the next build's slice, with ``--record``.
 - The slice gives a few inputs a BUFx16f port buffer, so the slice view
   shows pins of up to 11.8 fF. The top now keeps their nets out of its
   placer's repair (678e5b4); a port buffer of bounded size in the slice

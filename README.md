@@ -24,8 +24,9 @@ build. The clock tree of this build is not clean build C's, so clean build
 C's slice PASS (slice sign-off 6, f235b91) did not repeat on this machine
 (`runs/clean_build_e.rst`). The top of clean build E is in the same record
 (top sign-off 8: setup +11.0 ps at SS, hold +9.7 ps at FF and no slew
-miss on the slice views, read off its reports before its last checks had
-ended; flat timing of the build had not run). The release is therefore not made.
+miss on the slice views; FAIL on its levels item, since the slice failed,
+and on rows of `signoff/pending` that nothing failed under any more, now
+removed; flat timing of the build reads -8.0 ps at SS on 25 endpoints). The release is therefore not made.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ and sign-off figures are those of the run named.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +9.106 ps, hold +11.303 ps (sign-off; FAIL on 5 FF slew pins, 325.5 ps against 320 ps); +9.1 and +11.3 ps in the final reports | clean build E (a0e7d71), slice sign-off 7 |
-| Core clock `clk`, top | 850 MHz at SS | setup +11.0 ps at SS, hold +9.7 ps at FF on the slice views (timing reports; verdict not read); flat timing of clean build C: setup -27.5 ps at SS (82 endpoints), hold +3.0 ps at FF | top sign-off 8 on clean build E (678e5b4); `make flat-timing` on clean build C |
+| Core clock `clk`, top | 850 MHz at SS | setup +11.0 ps at SS, hold +9.7 ps at FF on the slice views; flat timing: setup -8.0 ps at SS (25 endpoints), hold +9.7 ps at FF | top sign-off 8 and `make flat-timing` in clean build E's `make signoff` (678e5b4) |
 | Fabric clock `hclk` | 400 MHz | AHB-Lite paths +209 ps placed | top place 7 (cbd6b7f) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
@@ -78,13 +79,12 @@ Open, each with its figure in `signoff/pending` where a sign-off check holds it:
   sign-off 7, now +13.6 ps), hold +9.7 ps at FF and no slew miss, after the
   round of 38de3aa (slice clock branch balanced on the extracted wires,
   scan inputs set aside in the round, LVT for paths within 15 ps of a
-  miss); its verdict line was not read, and it ran on a slice that fails
-  its own sign-off;
-- flat timing: setup -27.5 ps at SS (82 endpoints) on clean build C, 7.5 ps
-  worse than the top on the views; in flat timing the capture flops in
-  `u_slice_7` are clocked 167 ps after the slice's pin, where the view's
-  insertion is 220 ps (`runs/clean_build_e.rst`); flat timing of clean
-  build E had not run when this was written;
+  miss); it ran on a slice that fails its own sign-off, so its levels
+  item fails;
+- flat timing: setup -8.0 ps at SS (25 endpoints, TNS -81.2 ps) in clean
+  build E, against -27.5 ps on clean build C; the broadcast from
+  `u_slice_0` into `u_slice_7` reads +8.3 ps flat; the failing endpoints
+  were not analysed;
 - the slice's clock tree did not repeat clean build C's on a new machine,
   though its placement did;
 - release 1.0, which waits for SIGNOFF PASS at both levels from one clean
