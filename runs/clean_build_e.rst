@@ -118,10 +118,12 @@ ended the run with ``[CRITICAL RSZ-2008] buffering pin _13096_/Y: wire step
 options empty`` in its rebuffering pass, on the net from an INVx1 into
 ``u_slice_6/wr_valid[0]``. In this build's early slice view that pin is
 11.8 fF under a 50 ps slew limit: the slice's repair gave the input a
-BUFx16f as its port buffer. Eight inputs of the view are above 4 fF (4.5 to
-11.8 fF), every other one at most 3.9 fF. Commit 678e5b4 keeps the nets into
-those pins (72 pins, 65 nets, one of them into all eight slices; the stage's
-message counts pins) out of the placer's repair with ``set_dont_touch`` and
+BUFx16f as its port buffer. Eight data inputs of the view are above 4 fF
+(4.5 to 11.8 fF), and so is the clock pin (11.5 fF); every other pin is at
+most 3.9 fF. Commit 678e5b4 keeps the nets into those pins (72 pins, 65
+nets, the clock net into all eight slices; that build's message counted
+pins, and the script now keeps and counts each net once) out of the
+placer's repair with ``set_dont_touch`` and
 releases them before the database is written, so that the placement repair
 stage repairs them. Run by hand on the scan database, the stage completed
 (timing-driven area +16.0%); in the make, the placement repair after it

@@ -16,8 +16,8 @@
 # with buffers and sizes only the misses that are left. Slew is repaired to
 # 20% inside the kit's limits: at 10%, clean build E's round left five pins
 # over 320 ps at FF once routed (325.5 ps at worst, on a repair buffer's net
-# across the slice's height, 13% over the 288 ps it was repaired to on its
-# estimate); at 20% the same round, run on that build's routed slice, left
+# across the slice's height, 13% over the 288 ps that a 10% margin aims
+# at on the estimates); at 20% the same round, run on that build's routed slice, left
 # none. The
 # touch-up, on the functional SDC, then tries at most eco_leaf_swaps leaf
 # clock buffers, each slowed by a flavour for the worst path left within
