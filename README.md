@@ -80,7 +80,10 @@ Open, each with its figure in `signoff/pending` where a sign-off check holds it:
   round of 38de3aa (slice clock branch balanced on the extracted wires,
   scan inputs set aside in the round, LVT for paths within 15 ps of a
   miss); it ran on a slice that fails its own sign-off, so its levels
-  item fails;
+  item fails, and its record item fails on two figures that moved from
+  top sign-off 7's recorded ones (setup, and power, which the command now
+  counts with the slices' 12.3 mW each), for the next sign-off to record
+  with `--record`;
 - flat timing: setup -8.0 ps at SS (25 endpoints, TNS -81.2 ps) in clean
   build E, against -27.5 ps on clean build C; the broadcast from
   `u_slice_0` into `u_slice_7` reads +8.3 ps flat; the failing endpoints
