@@ -176,6 +176,48 @@ report_checks -path_delay $delay -from [get_cells $sender/u_select.*] -through [
     -to [get_cells $receiver/g_entry*.u_entry.ready*] -fields {fanout} -digits 1
 
 # ------------------------------------------------------------------------------
+# Failing endpoints and the slice boundary
+# ------------------------------------------------------------------------------
+
+# One line per failing endpoint (at most 50): its slack, start and end, and
+# each point where the path enters or leaves a slice, as the net there (named
+# for the slice port inside a slice) with its arrival and worst slew. The
+# worst 25 are then reported with the clock paths expanded, so that the
+# launch and capture insertion inside each slice can be read against the
+# slice views' single latency.
+proc slice_of {name} {
+    return [expr {[regexp {^(u_slice_\d+)/} $name -> instance] ? $instance : "top"}]
+}
+set failing_ends [find_timing_paths -path_delay $delay -slack_max -1e-6 \
+                      -group_path_count 50 -endpoint_path_count 1]
+puts "flat_timing: [llength $failing_ends] failing endpoints listed (at most 50), slack in ps"
+foreach end $failing_ends {
+    set crossings {}
+    set level ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        set here [slice_of $name]
+        if {$level ne "" && $here ne $level} {
+            # A port has no net of its own in this query; its name stands.
+            if {[catch {get_full_name [get_nets -of_objects $pin]} net_name]} {
+                set net_name $name
+            }
+            lappend crossings [format "%s>%s %s @%.1f/%.1f" $level $here $net_name \
+                                   [get_property $point arrival] [get_property $pin slew_max]]
+        }
+        set level $here
+    }
+    puts [format "  end %8.1f %s -> %s | %s" [get_property $end slack] \
+              [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+              [expr {[llength $crossings] ? [join $crossings "; "] : "inside one level"}]]
+}
+if {[llength $failing_ends] > 0} {
+    report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        -slack_max -1e-6 -group_path_count 25 -endpoint_path_count 1
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
