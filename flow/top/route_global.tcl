@@ -41,14 +41,34 @@ global_route \
 # placed views missed setup by 430 ps on scan wiring into u_slice_4 and broke
 # the slew limit on 918 pins. Repair therefore runs again on the global
 # route's parasitics, and the changed nets are routed again incrementally.
+#
+# The slice scan inputs are set aside from setup repair here as in the
+# repair round (eco.tcl gives the reason): on clean build F's placement the
+# repair started from -63.5 ps at u_slice_4/scan_in[2], with a start-point
+# TNS of -46,596 ps over 68 endpoints. The reports below are taken with them
+# set aside.
+#
+# In that build the router, updating the repaired nets inside the repair,
+# stopped the stage with GRT-0232 on one gcell at the die's west edge
+# (x 2.28 um, y 120.27 um) with an overflow of 1, after a first route that
+# had reached none. Congestion is therefore allowed while the repair runs,
+# and the design is then routed again from scratch under the same rule as
+# the first route, which stops the stage on any overflow left.
 estimate_parasitics -global_routing
 report_slack_by_scene $reports/route_global_before_repair.txt
-global_route -start_incremental
+set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+global_route -start_incremental -allow_congestion
 repair_all
 legalize
 optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+global_route \
+    -congestion_iterations    50 \
+    -congestion_report_file   $reports/route_congestion_final.rpt \
+    -resistance_aware \
+    -critical_nets_percentage $route_critical_nets \
+    -verbose
 
 # ------------------------------------------------------------------------------
 # Reports
