@@ -42,13 +42,20 @@ proc detour_buffer {inst channel_x} {
 }
 
 # The far end of a path: a slice's pins face the spine, a register or
-# buffer stands where it is placed.
+# buffer stands where it is placed. One in the foot of a channel, less than
+# spine_reach um above the spine, is reached from the spine. In clean build
+# F the register at the end of scan_in[69] stood 0.5 um above the spine in
+# the centre channel; its path was not rebuilt and kept two repair buffers,
+# one in the east channel and one 48 um up the centre channel, joined by a
+# net of 124 um (half-perimeter) that runs round the north slices and broke
+# the slew limit with a BUFx24 driving it.
+set spine_reach 10.0
 proc above_spine {inst} {
-    global north_y
+    global north_y spine_reach
     if {[[$inst getMaster] isBlock]} {
         return 0
     }
-    return [expr {[lindex [inst_xy $inst] 1] > $north_y}]
+    return [expr {[lindex [inst_xy $inst] 1] > $north_y + $spine_reach}]
 }
 
 proc input_iterm {inst} {
