@@ -95,23 +95,82 @@ if {$view_corner eq "FF"} {
     set shortest [shortest_tables $lines]
 }
 
+# write_timing_model leaves out the SDC's derates (5% late and early on
+# cells and wires), and the top's derates apply to the model's delay arcs
+# but not to its setup and hold constraints. On clean build F the setup
+# constraint of cfg_early_en was 560.9 ps, the underated path (722 ps to
+# u_select.select_slot[2], 28.1 ps of setup, 189 ps of clock); timed with
+# the derates it is 606.4 ps, and flat timing found the path 35 ps worse than
+# the top on the view. Each input's setup and hold constraints are therefore
+# timed here with the derates, from an arrival of 0 at the pin (input delay
+# 0, no uncertainty, the view's input slew): a setup constraint is the
+# period less the worst setup slack, a hold constraint the negated worst
+# hold slack, for a rising and a falling input each. A value is replaced
+# only where it is larger than the model's.
+proc derated_constraints {lines} {
+    set period [get_property [get_clocks clk] period]
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+    set constraints {}
+    set pin ""
+    set type ""
+    foreach line $lines {
+        if {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        }
+        regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+        regexp {^\s*timing_type : (setup_rising|hold_rising);} $line -> type
+        if {$pin eq "" || $type eq "" || [dict exists $constraints $pin $type]} {
+            continue
+        }
+        set port [get_ports $pin]
+        set_input_delay 0 -clock clk $port
+        foreach edge {rise fall} {
+            if {$type eq "setup_rising"} {
+                set path [lindex [find_timing_paths -path_delay max -${edge}_from $port] 0]
+                set value [expr {$path eq "" ? "" : $period - [sta::time_sta_ui [$path slack]]}]
+            } else {
+                set path [lindex [find_timing_paths -path_delay min -${edge}_from $port] 0]
+                set value [expr {$path eq "" ? "" : -[sta::time_sta_ui [$path slack]]}]
+            }
+            dict set constraints $pin $type $edge $value
+        }
+        set type ""
+    }
+    return $constraints
+}
+set derated [derated_constraints $lines]
+
 # The view is written again with each data input's max_transition after its
 # direction (a bus's own direction line is left alone) and, in the fast view,
 # the shortest paths' delays.
 set out [open $::env(OUT) w]
 set pin ""
 set kind ""
+set type ""
 set limited 0
 set replaced 0
+set constrained 0
+set raised 0
 foreach line $lines {
     if {[regexp {^\s*bus\(} $line]} {
         set pin ""
     }
     regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
-    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> kind
+    regexp {^\s*timing_type : (\w+);} $line -> type
     if {[dict exists $shortest $pin $kind] && [regexp {^(\s*)values\(} $line -> indent]} {
         set line "${indent}values(\"[dict get $shortest $pin $kind]\");"
         incr replaced
+    }
+    if {$kind in {rise_constraint fall_constraint} && [dict exists $derated $pin $type]
+        && [regexp {^(\s*)values\("([^",]+)"\);} $line -> indent model]} {
+        set value [dict get $derated $pin $type [expr {$kind eq "rise_constraint" ? "rise" : "fall"}]]
+        incr constrained
+        if {$value ne "" && $value > $model} {
+            set line "${indent}values(\"[format %.5f $value]\");"
+            incr raised
+        }
     }
     puts $out $line
     if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $data_names} {
@@ -127,5 +186,9 @@ set tables [expr {2 * [dict size $shortest]}]
 if {$replaced != $tables} {
     error "abstract: $replaced of $tables delay tables replaced by the shortest paths"
 }
+set expected [llength [concat {*}[dict values $derated]]]
+if {$constrained != $expected} {
+    error "abstract: $constrained of $expected setup and hold constraints read again with the derates"
+}
 puts "abstract: $view_corner view, $limited data inputs limited to $view_input_slew ps,\
-      $replaced delay tables of shortest paths"
+      $replaced delay tables of shortest paths, $raised of $constrained constraints raised by the derates"
