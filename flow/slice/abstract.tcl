@@ -54,6 +54,16 @@ set lines [split [read $file] "\n"]
 close $file
 file delete $raw
 
+# The pin that a line of the written model belongs to: a pin group names it,
+# and a bus group's own lines belong to none.
+proc lib_pin {line pin} {
+    if {[regexp {^\s*bus\(} $line]} {
+        return ""
+    }
+    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    return $pin
+}
+
 # A model arc from the clock to an output takes the longest path, which at
 # the top hides hold on paths out of the slice: flat timing found a 167 ps
 # path to iss_op[0] at FF where the fast view gave 304 ps at the least load.
@@ -66,10 +76,7 @@ proc shortest_tables {lines} {
     set pin ""
     set kind ""
     foreach line $lines {
-        if {[regexp {^\s*bus\(} $line]} {
-            set pin ""
-        }
-        regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+        set pin [lib_pin $line $pin]
         regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind
         if {$kind ni {cell_rise cell_fall} || ![regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
             continue
@@ -115,10 +122,7 @@ proc derated_constraints {lines} {
     set pin ""
     set type ""
     foreach line $lines {
-        if {[regexp {^\s*bus\(} $line]} {
-            set pin ""
-        }
-        regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+        set pin [lib_pin $line $pin]
         regexp {^\s*timing_type : (setup_rising|hold_rising);} $line -> type
         if {$pin eq "" || $type eq "" || [dict exists $constraints $pin $type]} {
             continue
@@ -153,10 +157,7 @@ set replaced 0
 set constrained 0
 set raised 0
 foreach line $lines {
-    if {[regexp {^\s*bus\(} $line]} {
-        set pin ""
-    }
-    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    set pin [lib_pin $line $pin]
     regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> kind
     regexp {^\s*timing_type : (\w+);} $line -> type
     if {[dict exists $shortest $pin $kind] && [regexp {^(\s*)values\(} $line -> indent]} {
