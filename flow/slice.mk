@@ -148,8 +148,13 @@ $(SLICE_BUILD)/placed_timing.rpt: $(call src,$(SLICE_FLOW)/report_placed.tcl $(S
 $(SLICE_BUILD)/4_1_cts.odb: $(call src,$(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/placed.odb)
 	$(call slice_stage,cts,$(SLICE_BUILD)/placed.odb,SDC=$(SLICE_SDC_FLOW))
 
-$(SLICE_BUILD)/5_1_route_global.odb: $(call src,$(SLICE_FLOW)/route_global.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/4_1_cts.odb)
-	$(call slice_stage,route_global,$(SLICE_BUILD)/4_1_cts.odb,SDC=$(SLICE_SDC_FLOW))
+# Cells are mirrored in a session of their own, directly after the read
+# (mirror.tcl gives the reason).
+$(SLICE_BUILD)/4_2_mirror.odb: $(call src,$(SLICE_FLOW)/mirror.tcl $(SLICE_COMMON) $(SLICE_BUILD)/4_1_cts.odb)
+	$(call slice_stage,mirror,$(SLICE_BUILD)/4_1_cts.odb)
+
+$(SLICE_BUILD)/5_1_route_global.odb: $(call src,$(SLICE_FLOW)/route_global.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/4_2_mirror.odb)
+	$(call slice_stage,route_global,$(SLICE_BUILD)/4_2_mirror.odb,SDC=$(SLICE_SDC_FLOW))
 	@grep -E "^\[INFO GRT-0096\]|Total +[0-9]" $(SLICE_BUILD)/route_global.log | tail -2
 
 $(SLICE_BUILD)/5_3_routed.odb: $(call src,$(SLICE_FLOW)/route_detail.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_1_route_global.odb)
@@ -265,7 +270,7 @@ slice-place:     $(SLICE_BUILD)/placed.odb
 slice-report:    $(SLICE_BUILD)/placed_timing.rpt
 slice-abstract:  $(SLICE_VIEWS)
 slice-check:     $(SLICE_BUILD)/check_floorplan.txt
-slice-cts:       $(SLICE_BUILD)/4_1_cts.odb
+slice-cts:       $(SLICE_BUILD)/4_2_mirror.odb
 slice-route:     $(SLICE_BUILD)/5_3_routed.odb
 slice-eco:       $(SLICE_BUILD)/final.odb
 slice-final:     $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(SLICE_FINAL_REPORTS)

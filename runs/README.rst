@@ -94,6 +94,7 @@ slice sign-off 7            a0e7d71 sign-off           +9.1     0        +11.3  
 slice round trial, 20%      b582668 repair, route      +8.1     0        +11.3     0        0   n/a        clean_build_e
 clean build E, top round    678e5b4 repair, route      +11.2    0        +9.7      0        n/a n/a        clean_build_e
 top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        0   3,456      clean_build_e
+slice tree, environments    2f6f3a2 clock tree         +4.8     0        +2.5      n/a      n/a n/a        build_repeatability
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -230,3 +231,9 @@ touch-up's own routing. Top sign-off 8's row gives its timing reports at
 SS and FF on the slice views; its verdict is FAIL (levels, record and stale
 pending rows), and its area is the command's cell area of the top's own
 cells.
+
+The slice tree row is the tree stage of 2f6f3a2 run by hand on clean build
+F's ``placed.odb`` in four process environments (see the record); its
+figures are the stage's own final lines in clean build F, on the flow SDC
+and placement estimates (runs a and b read hold +2.6 ps, the rest the
+same).

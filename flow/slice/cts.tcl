@@ -72,7 +72,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 check_supplies 1
