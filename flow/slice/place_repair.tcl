@@ -26,4 +26,56 @@ repair_design
 set_cell_limits 1
 repair_timing -setup -repair_tns 100 -setup_margin 20 -verbose
 
+# Input anchors. After repair the port buffers that buffer_ports gives the
+# inputs no longer stand at every pin: on clean build F's placement, nine
+# data inputs drove their first cell (a BUFx16f at the worst, placed among
+# its loads) from 12.8 to 66.0 um away, and clean build E's early view gave
+# such a pin 11.8 fF under the views' 50 ps slew limit. Each data input whose
+# nearest load is more than input_anchor_distance um from its pin gets a
+# buffer at the pin again, kept from later repair.
+proc anchor_inputs {max_distance cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set anchored 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+            || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest <= $max_distance} {
+            continue
+        }
+        set name anchor_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        # The pins lie on the south edge: the buffer goes straight above its pin.
+        set core [$block getCoreArea]
+        set x [expr {$px / double($dbu)}]
+        set y [expr {([$core yMin] / double($dbu)) + 0.3}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name $name
+        # The tool appends a number to the name given: the buffer is the
+        # pin's one load now.
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} {
+            error "anchor: [$bterm getName] has [llength $loads] loads after its buffer"
+        }
+        set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+        puts [format "anchor: %s nearest load %.1f um, %s at its pin" [$bterm getName] $nearest $cell]
+        incr anchored
+    }
+    puts "anchor: $anchored inputs anchored"
+}
+anchor_inputs $input_anchor_distance $input_anchor_cell
+
 write_db $::env(OUT)

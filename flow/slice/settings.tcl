@@ -35,6 +35,10 @@ set pin_layers           {M3 M5}
 set pin_edge             south
 set pin_length           0.432
 set pin_edge_margin      2.16
+# Largest distance from a data input pin to its first cell, and the buffer
+# that repairs a longer one (place_repair.tcl)
+set input_anchor_distance 10.0
+set input_anchor_cell     BUFx4f_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Taps
