@@ -95,6 +95,7 @@ slice round trial, 20%      b582668 repair, route      +8.1     0        +11.3  
 clean build E, top round    678e5b4 repair, route      +11.2    0        +9.7      0        n/a n/a        clean_build_e
 top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        0   3,456      clean_build_e
 slice tree, environments    2f6f3a2 clock tree         +4.8     0        +2.5      n/a      n/a n/a        build_repeatability
+slice place, input anchors  5d912dd detailed placement -5.9     -39      +21.6     n/a      n/a 4,080      slice_input_anchors
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -237,3 +238,8 @@ F's ``placed.odb`` in four process environments (see the record); its
 figures are the stage's own final lines in clean build F, on the flow SDC
 and placement estimates (runs a and b read hold +2.6 ps, the rest the
 same).
+
+The input anchors row is the placement repair and detailed placement of the
+anchor change (5d912dd) run by hand on clean build F's
+``3_3_broadcast.odb``, timed by ``flow/slice/report_placed.tcl`` with the
+functional SDC; clean build F's own placement reads the same slack.
