@@ -67,7 +67,11 @@ byte for byte (``a7aca8b8...``).
 directly after the read (``4_2_mirror.odb``), and global routing starts
 from it. The slice's placement stage mirrors early in its session, and its
 result repeated on both machines and in every clean build, so it is left as
-it is. The top's tree repair and global routing mirror in the same way at
-the end of a session; they were not tested and are not changed.
+it is. The top's tree repair mirrors at the end of its session too: run once
+by hand in the shell's full environment on clean build F's top
+``4_1_cts.odb``, at its 8 threads, it gave clean build F's
+``4_2_cts_repair.odb`` byte for byte (``b667fce6...``), so it is left as it
+is. The top's global routing, which also mirrors in its session, was not
+tested.
 
 Clean build F itself runs on 2f6f3a2, with mirroring in the tree stage.
