@@ -95,7 +95,12 @@ slice round trial, 20%      b582668 repair, route      +8.1     0        +11.3  
 clean build E, top round    678e5b4 repair, route      +11.2    0        +9.7      0        n/a n/a        clean_build_e
 top sign-off 8              678e5b4 sign-off           +11.0    n/a      +9.7      0        0   3,456      clean_build_e
 slice tree, environments    2f6f3a2 clock tree         +4.8     0        +2.5      n/a      n/a n/a        build_repeatability
-slice place, input anchors  5d912dd detailed placement -5.9     -39      +21.6     n/a      n/a 4,080      slice_input_anchors
+slice place, input anchors  4ee570f detailed placement -5.9     -39      +21.6     n/a      n/a 4,080      slice_input_anchors
+clean build F, slice        2f6f3a2 repair, route      +8.1     0        +11.3     0        0   n/a        clean_build_f
+slice sign-off 10           2f6f3a2 sign-off           +8.3     0        +11.3     0        0   4,341      clean_build_f
+clean build F, top GRT      93ca61e global route       -54.1    n/a      +5.4      0        n/a n/a        clean_build_f
+clean build F, top round    f05fe23 repair, route      +9.8     0        +8.8      0        n/a n/a        clean_build_f
+top sign-off 9              f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -240,6 +245,17 @@ and placement estimates (runs a and b read hold +2.6 ps, the rest the
 same).
 
 The input anchors row is the placement repair and detailed placement of the
-anchor change (5d912dd) run by hand on clean build F's
+anchor change (4ee570f) run by hand on clean build F's
 ``3_3_broadcast.odb``, timed by ``flow/slice/report_placed.tcl`` with the
 functional SDC; clean build F's own placement reads the same slack.
+
+Clean build F is ``make signoff`` from an empty build folder in a clone of
+2f6f3a2, begun again at 93ca61e and at f05fe23 (see the record). Its slice
+row gives the round's own final line, and slice sign-off 10 is the slice's
+step of the last make (slice sign-offs 8 to 11 are described in the
+record). The top GRT row gives the global-route stage's reports, taken with
+the slice scan inputs set aside after its route from scratch, and the top
+round row the electrical touch-up's figures on the flow SDC before its own
+routing. Top sign-off 9's row gives its SS setup and FF hold on the slice
+views; its verdict is FAIL on the record item only, and flat timing of the
+same build reads -24.9 ps at SS.

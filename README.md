@@ -9,24 +9,23 @@ on their own port in every cycle. Configuration registers and event counters
 sit behind AHB-Lite on the fabric clock. The slice `isq_slice` is hardened
 once and placed eight times around the spine of the top `isq_top`.
 
-![Routed top of clean build E (top flow at 678e5b4, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
+![Routed top of clean build F (top flow at f05fe23, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
 
-The design is **not signed off**. Both levels are built on the frozen
-outline of the specification (section 9.1): a slice of 75.168 x 120.960 um
-and a die of 325.296 x 289.980 um. Clean build E, `make signoff` from an
-empty build folder on a new machine (slice flow at a0e7d71, top flow at
-678e5b4), gives slice sign-off 7: setup +9.1 ps at SS and hold +11.3 ps,
-with **SIGNOFF FAIL** on electrical only, five pins of one repair buffer's
-net at 325.5 ps against the kit's 320 ps at FF. The fix, a slew repair
-margin of 20% in the slice's round (b582668), left no slew miss when that
-round was run by hand on the same routed slice; it takes effect in the next
-build. The clock tree of this build is not clean build C's, so clean build
-C's slice PASS (slice sign-off 6, f235b91) did not repeat on this machine
-(`runs/clean_build_e.rst`). The top of clean build E is in the same record
-(top sign-off 8: setup +11.0 ps at SS, hold +9.7 ps at FF and no slew
-miss on the slice views; FAIL on its levels item, since the slice failed,
-and on rows of `signoff/pending` that nothing failed under any more, now
-removed; flat timing of the build reads -8.0 ps at SS on 25 endpoints). The release is therefore not made.
+The design is **not signed off**, and release 1.0 is not made. Both levels
+are built on the frozen outline of the specification (section 9.1): a slice
+of 75.168 x 120.960 um and a die of 325.296 x 289.980 um. Clean build F,
+`make signoff` from an empty build folder (slice flow at 2f6f3a2, top flow
+at f05fe23, `runs/clean_build_f.rst`), gives **SIGNOFF PASS** at the slice
+(slice sign-offs 9 and 10, and slice sign-off 11 with `--record`): setup
++8.3 ps at SS, hold +11.3 ps at FF. The top's sign-off in that make (top
+sign-off 9) passes every check on the slice views but the record, whose
+figures date from before the power check counted the slices (setup +10.4 ps
+at SS, hold +8.8 ps at FF). Flat timing of the same build fails at SS by
+24.9 ps on 50 paths from the top register `early_en` into two slices:
+the slice views left the SDC's 5% derates out of their setup and hold
+constraints, so the top, which signs off on the views, read those paths
+35 ps better than they are. The views now carry the derates (994daba);
+the next clean build redoes the views and the top with them.
 
 ## Targets and results
 
@@ -35,26 +34,26 @@ and sign-off figures are those of the run named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +9.106 ps, hold +11.303 ps (sign-off; FAIL on 5 FF slew pins, 325.5 ps against 320 ps); +9.1 and +11.3 ps in the final reports | clean build E (a0e7d71), slice sign-off 7 |
-| Core clock `clk`, top | 850 MHz at SS | setup +11.0 ps at SS, hold +9.7 ps at FF on the slice views; flat timing: setup -8.0 ps at SS (25 endpoints), hold +9.7 ps at FF | top sign-off 8 and `make flat-timing` in clean build E's `make signoff` (678e5b4) |
-| Fabric clock `hclk` | 400 MHz | AHB-Lite paths +209 ps placed | top place 7 (cbd6b7f) |
+| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +8.336 ps, hold +11.3 ps (SIGNOFF PASS); +8.3 and +11.3 ps in the final reports | slice sign-offs 10 and 11 in clean build F (slice flow at 2f6f3a2) |
+| Core clock `clk`, top | 850 MHz at SS | setup +10.4 ps at SS, hold +8.8 ps at FF on the slice views; flat timing: setup -24.9 ps at SS (50 endpoints, `early_en` into two slices), hold +8.8 ps at FF | top sign-off 9 and `make flat-timing` in clean build F's `make signoff` (f05fe23) |
+| Fabric clock `hclk` | 400 MHz | setup +207.0 ps at SS (path group `hclk`, func) | top sign-off 9 (clean build F, f05fe23) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
 | Slice size | about 24,000 cells | 24,448 synthesized, 31,378 placed and routed | slice sign-off 6 (f235b91), `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba) |
 | Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 16,458 synthesized | top synthesis (f0d9416) |
 | Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.1% routed (4,375 of 8,554 um2) | slice sign-off 6 goals (f235b91), `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | top place 7 (cbd6b7f) |
-| Slice clock-pin slew | at most 60 ps at TT | 54.7 ps | slice sign-off 7 (clean build E, a0e7d71) |
-| Top clock-pin slew | at most 60 ps at TT | 42.2 ps, 0 of 2,871 pins over | top sign-off 7 (e520fcc) |
+| Slice clock-pin slew | at most 60 ps at TT | 54.3 ps | slice sign-off 10 (clean build F) |
+| Top clock-pin slew | at most 60 ps at TT | 36.5 ps | top sign-off 9 (clean build F) |
 | SLVT share | at most 35% of cells | slice 24.6% routed (7,710 of 31,378), top 0% routed (0 of 31,409) | `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba), `make top-check` on top route 3 (cbd6b7f; PASS, 19 of 19 items) |
 | Scan chains | at most 400 flops, 74 chains | slice 8 of 332 or 333, top 10 of 64 to 320 (third pass); 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice (second pass) | chain lists of slice place 8 and top place 8 (b38b937); `make shift-sim` on slice repair round 5 (0c533b6) and top route 3 (cbd6b7f) |
-| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.47% VDD, 0.34% VSS (12.30 mW) | slice sign-off 7 (clean build E, a0e7d71) |
-| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.66% VDD, 0.74% VSS at 18.91 mW | top sign-off 7 (e520fcc) |
-| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | this pass, trial: 1.43% VDD, 1.18% VSS; first outline 2.76% and 2.75% (`make combined-drop`) | grid trial on top route 3 (cbd6b7f), top sign-off 4 (a66bd0c) |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 6 (f235b91), top (9f37fa0) |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off 6 (f235b91) |
-| DRC and LVS, slice | no class of error beyond a stock block's | DRC pass (258 rules); LVS pass (0 shorts, 0 of 30,314 nets open) | slice sign-off 6 (f235b91) |
-| DRC and LVS, top | no class of error beyond a stock block's | DRC pass (258 rules), LVS pass (0 shorts, 0 of 26,095 nets open) | top sign-off 7 (e520fcc) |
+| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.43% on the worse rail (3.00 mV, 12.32 mW) | slice sign-off 10 (clean build F) |
+| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.79% on the worse rail (5.53 mV) at 117.44 mW, the slices' 98.54 mW included | top sign-off 9 (clean build F) |
+| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.331% VDD at `u_slice_0`, 1.099% VSS at `u_slice_2`; 0.814% and 0.718% at the cells next to their keep-outs | `make combined-drop` in clean build F (f05fe23) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 10, top sign-off 9 (clean build F) |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off 10 (clean build F) |
+| DRC and LVS, slice | no class of error beyond a stock block's | DRC pass, LVS pass | slice sign-off 10 (clean build F) |
+| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top sign-off 9 (clean build F) |
 
 ## Status
 
@@ -67,31 +66,30 @@ integration notes (`doc/integration.rst`) and the hand-off target.
 
 The RTL is frozen at commit f0df61e (specification, section 11).
 
-Open, each with its figure in `signoff/pending` where a sign-off check holds it:
+Open, each with its figure in `signoff/pending` where a check holds it:
 
-- slice slew at FF: five pins over 320 ps, worst 325.5 ps (slice sign-off
-  7, clean build E), on one repair buffer's net across the slice; the
-  round's slew margin is now 20% (b582668), which left none in a trial on
-  the same routed slice (`runs/clean_build_e.rst`), and takes effect in the
-  next clean build;
-- the top: top sign-off 8 of clean build E reads setup +11.0 ps at SS
-  (the broadcast from `u_slice_0` into `u_slice_7`, -20.0 ps in top
-  sign-off 7, now +13.6 ps), hold +9.7 ps at FF and no slew miss, after the
-  round of 38de3aa (slice clock branch balanced on the extracted wires,
-  scan inputs set aside in the round, LVT for paths within 15 ps of a
-  miss); it ran on a slice that fails its own sign-off, so its levels
-  item fails, and its record item fails on two figures that moved from
-  top sign-off 7's recorded ones (setup, and power, which the command now
-  counts with the slices' 12.3 mW each), for the next sign-off to record
-  with `--record`;
-- flat timing: setup -8.0 ps at SS (25 endpoints, TNS -81.2 ps) in clean
-  build E, against -27.5 ps on clean build C; the broadcast from
-  `u_slice_0` into `u_slice_7` reads +8.3 ps flat; the failing endpoints
-  were not analysed;
-- the slice's clock tree did not repeat clean build C's on a new machine,
-  though its placement did;
-- release 1.0, which waits for SIGNOFF PASS at both levels from one clean
-  `make signoff`.
+- flat timing: setup -24.9 ps at SS (50 endpoints, TNS -585.6 ps) in
+  clean build F, all from the top register `early_en` through
+  `cfg_early_en` into `u_select` of `u_slice_3` and `u_slice_7`. The slice
+  views left the SDC's derates out of their setup and hold constraints,
+  and the top on those views read +10.4 ps. The views now carry them
+  (994daba, `runs/clean_build_f.rst`); on clean build F's top the new slow
+  view reads -35.2 ps there, so the top's repair can see the paths. That
+  takes effect in the next clean build, which was not run;
+- the top's record item: top sign-off 9 failed only on it, since the
+  recorded top figures predate the power check's counting of the slices;
+  top sign-off 10 (`--record` on the same build) writes them (see the
+  runs table);
+- the top's global routing routes the design again from scratch after its
+  repair (93ca61e), which left 28 slew misses and -54.1 ps on the flow SDC
+  for the repair round to mend; a route that keeps the repaired routes and
+  clears the overflow was not tried;
+- two slice changes not yet in a clean build: the mirroring stage of its
+  own (a7adc80, `runs/build_repeatability.rst`), since the tree stage's
+  mirroring followed the process environment, and the input anchors
+  (4ee570f, `runs/slice_input_anchors.rst`);
+- release 1.0, which waits for a clean `make signoff` with SIGNOFF PASS at
+  both levels and flat timing passing.
 
 ## Tools
 
