@@ -369,25 +369,25 @@ M9 straps cross every keep-out, which the rule allows.
 7 Open Items
 ============
 
-The block is not signed off. Slice sign-off 3, on the frozen outline, passes
-every check but setup at SS, and the top of the frozen outline has had a
-partial sign-off run (slack, electrical and clocks) after its repair round.
-The items open now are listed in the following table.
+The block is not signed off. In clean build F (``make signoff`` from an
+empty build folder; slice flow at 2f6f3a2, top flow at f05fe23) the slice
+passes its sign-off (slice sign-offs 10 and 11), and the top passes every
+check of its sign-off on the slice views but the record item (top sign-off
+9), which top sign-off 10 records. The items open now are listed in the
+following table.
 
 ============================================ ================================= ========= ======================
 Item                                         Figure                            Limit     Run
 ============================================ ================================= ========= ======================
-slice setup at SS, broadcast compare         -40.8 ps, 119 endpoints           0 ps      slice sign-off 3
-top setup at SS, scan inputs into SI         -44.1 ps, 6 endpoints             0 ps      partial top run
-top output setup at SS, ``iss_op``           -6.2 ps, 4 endpoints              0 ps      partial top run
-top slew, scan input of chain 68             20 pins, worst 444.1 ps           320 ps    partial top run
-top clock-pin slew at TT                     63.5 ps, 2 pins                   60 ps     partial top run
-top static drop                              0.84% VDD, 0.80% VSS (trial)      1.4%      grid trial, routed top
-flat timing on the frozen outline            not run                           0 ps      --
-levels check                                 waits for a passing slice run     --        --
+flat timing, setup at SS in func             -24.9 ps, 50 endpoints, from      0 ps      ``make flat-timing``,
+                                             ``early_en`` into ``u_slice_3``             clean build F
+                                             and ``u_slice_7``
+slice views' setup and hold constraints      without the SDC's derates: up     --        clean build F's views
+                                             to 45.6 ps short at SS; fixed
+                                             in 994daba, not yet rebuilt
 ============================================ ================================= ========= ======================
 
-The drop figures are those of a grid trial on the routed top of the frozen
-outline with the instance power of top sign-off 5, not of the sign-off drop
-check (run record of slice pass 2 and top pass 2 on the frozen outline,
-section 7).
+Until a build with the corrected views passes flat timing, the slice
+Liberty views of the hand-off understate the setup and hold constraints of
+the slice inputs, and a chip-level timing run on them reads the paths into
+the slices up to 45.6 ps better than they are at SS.

@@ -252,7 +252,15 @@ build, which redoes the slice's views and the top from its clock tree.
   slice's views, which are part of what it hands over, carried the
   constraints that section 6 corrects.
 - Top sign-off 10 is ``signoff run signoff/isq_top.toml -j 10 --record`` on
-  the same build (section 8).
+  the same build, at dfadcf1::
+
+      SIGNOFF PASS isq_top: 28 passed; not applicable: lock, frozen,
+      antenna, rebuilt, faults, record
+
+  with the figures of top sign-off 9 (setup +10.4 ps, power 117.44 mW),
+  now in ``runs/signoff.csv``. It times the top on the slice views, which
+  section 6 shows to be optimistic on the paths into the slices; flat
+  timing, the project's own check of those paths, fails.
 - Flat timing stays in ``signoff/pending`` with the figure of this build.
 - Commits after the build that it did not use: 994daba and 491dd2b (the
   views), a7adc80 (the slice's mirroring stage,

@@ -19,8 +19,9 @@ at f05fe23, `runs/clean_build_f.rst`), gives **SIGNOFF PASS** at the slice
 (slice sign-offs 9 and 10, and slice sign-off 11 with `--record`): setup
 +8.3 ps at SS, hold +11.3 ps at FF. The top's sign-off in that make (top
 sign-off 9) passes every check on the slice views but the record, whose
-figures date from before the power check counted the slices (setup +10.4 ps
-at SS, hold +8.8 ps at FF). Flat timing of the same build fails at SS by
+figures dated from before the power check counted the slices (setup +10.4 ps
+at SS, hold +8.8 ps at FF); top sign-off 10, with `--record` on the same
+build, reads SIGNOFF PASS. Both verdicts time the top on the slice views. Flat timing of the same build fails at SS by
 24.9 ps on 50 paths from the top register `early_en` into two slices:
 the slice views left the SDC's 5% derates out of their setup and hold
 constraints, so the top, which signs off on the views, read those paths
@@ -77,9 +78,10 @@ Open, each with its figure in `signoff/pending` where a check holds it:
   view reads -35.2 ps there, so the top's repair can see the paths. That
   takes effect in the next clean build, which was not run;
 - the top's record item: top sign-off 9 failed only on it, since the
-  recorded top figures predate the power check's counting of the slices;
-  top sign-off 10 (`--record` on the same build) writes them (see the
-  runs table);
+  recorded top figures predated the power check's counting of the slices;
+  top sign-off 10 (`--record` on the same build) reads SIGNOFF PASS on the
+  slice views and has written them, so the next `make signoff` compares
+  with them;
 - the top's global routing routes the design again from scratch after its
   repair (93ca61e), which left 28 slew misses and -54.1 ps on the flow SDC
   for the repair round to mend; a route that keeps the repaired routes and
