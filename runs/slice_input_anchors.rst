@@ -60,7 +60,13 @@ The table's anchor column is from a first draft of the script, whose
 appends a number to the name; STA-0349 warned). The committed script takes
 the buffer as the pin's one load; its placement repair stage was run again
 on the same database and anchored the same nine inputs with no warning. The
-``dont_touch`` mark changes no placement.
+``dont_touch`` mark changes no placement, but it stops ``global_connect``:
+with it, continuous integration found the anchors' 18 supply pins
+unconnected at the detailed placement stage (``check_supplies``), which the
+hand run of the first draft, without the mark, had passed. The script now
+connects the supplies before it marks the buffers, and its placement repair
+and detailed placement, run again by hand on the same database, completed
+with the nine buffers placed, marked and connected.
 
 The anchored inputs are not on the worst placed paths, so placed timing does
 not move. The effect on the slice views' pin capacitance and on the top is

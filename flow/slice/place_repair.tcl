@@ -37,6 +37,7 @@ proc anchor_inputs {max_distance cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set anchored 0
+    set anchors {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
@@ -70,9 +71,15 @@ proc anchor_inputs {max_distance cell} {
         if {[llength $loads] != 1} {
             error "anchor: [$bterm getName] has [llength $loads] loads after its buffer"
         }
-        set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+        lappend anchors [[[lindex $loads 0] getInst] getName]
         puts [format "anchor: %s nearest load %.1f um, %s at its pin" [$bterm getName] $nearest $cell]
         incr anchored
+    }
+    # The supplies are connected before dont_touch, which global_connect
+    # then leaves alone.
+    global_connect
+    foreach name $anchors {
+        set_dont_touch [get_cells $name]
     }
     puts "anchor: $anchored inputs anchored"
 }
