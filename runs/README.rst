@@ -102,6 +102,7 @@ clean build F, top GRT      93ca61e global route       -54.1    n/a      +5.4   
 clean build F, top round    f05fe23 repair, route      +9.8     0        +8.8      0        n/a n/a        clean_build_f
 top sign-off 9              f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
 top sign-off 10             f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
+top GRT, derated views      491dd2b global route       -39.3    n/a      +7.9      0        n/a n/a        clean_build_f
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -261,4 +262,7 @@ routing. Top sign-off 9's row gives its SS setup and FF hold on the slice
 views; its verdict is FAIL on the record item only, and flat timing of the
 same build reads -24.9 ps at SS. Top sign-off 10 is ``signoff run
 signoff/isq_top.toml -j 10 --record`` on the same build, with SIGNOFF PASS
-on the slice views and its figures written to ``runs/signoff.csv``.
+on the slice views and its figures written to ``runs/signoff.csv``. The
+derated views row is the top's tree, tree repair and global routing of
+f05fe23 run by hand on clean build F's placed top with the slice views of
+491dd2b (the record's section 8).

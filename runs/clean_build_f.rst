@@ -266,3 +266,29 @@ build, which redoes the slice's views and the top from its clock tree.
   views), a7adc80 (the slice's mirroring stage,
   ``runs/build_repeatability.rst``) and 4ee570f (the slice input anchors,
   ``runs/slice_input_anchors.rst``).
+
+8 Trial: the top's tree and global routing on the corrected views
+=================================================================
+
+The slow, typical and fast views of commit 491dd2b, written by hand from
+clean build F's routed slice, were given to the top's tree, tree repair
+and global-route stages of f05fe23, run by hand from that build's placed
+top (``3_4_detail.odb``) in a folder of their own at 8 threads. Tool lines
+and the stages' reports (flow SDC):
+
+=============================================== =========== ===========
+Item                                            Clean F     Trial
+=============================================== =========== ===========
+Tree repair, SS setup after repair (ps)         -20.7       -38.2
+Global route, repair start and end (ps)         -63.5,      -11.8,
+                                                +10.1       +10.2
+Global route, report after the route from       -54.1,      -39.3,
+scratch: SS setup, FF hold (ps)                 +5.4        +7.9
+=============================================== =========== ===========
+
+Clean F's repair start at global route includes the scan inputs, which it
+still timed then; the trial's does not. The repair at global route closes
+to +10.2 ps on the incremental routes with the derated views, so the paths
+into the slices that flat timing fails are within its reach; which paths
+the route from scratch then leaves short was not read. No detailed routing
+or sign-off was run on the trial.
