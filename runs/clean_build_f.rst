@@ -280,15 +280,15 @@ and the stages' reports (flow SDC):
 Item                                            Clean F     Trial
 =============================================== =========== ===========
 Tree repair, SS setup after repair (ps)         -20.7       -38.2
-Global route, repair start and end (ps)         -63.5,      -11.8,
+Global route, repair start and end (ps)         -10.0,      -11.8,
                                                 +10.1       +10.2
 Global route, report after the route from       -54.1,      -39.3,
 scratch: SS setup, FF hold (ps)                 +5.4        +7.9
 =============================================== =========== ===========
 
-Clean F's repair start at global route includes the scan inputs, which it
-still timed then; the trial's does not. The repair at global route closes
-to +10.2 ps on the incremental routes with the derated views, so the paths
-into the slices that flat timing fails are within its reach; which paths
-the route from scratch then leaves short was not read. No detailed routing
+Both repairs at global route start with the slice scan inputs set aside
+(clean build F's second make). With the derated views the repair starts
+from -11.8 ps and closes to +10.2 ps on its incremental routes; whether the
+paths from ``early_en`` are among those it repaired, and which paths the
+route from scratch leaves short, was not read. No detailed routing
 or sign-off was run on the trial.
