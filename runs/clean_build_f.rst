@@ -71,7 +71,7 @@ Lines, branches                                 100%, 100%
 =============================================== ===========================
 
 The lock item is not applicable in a clone outside the project's own
-folder ("there is no ../shared/lock, so nothing was compared").
+folder, where the command finds no locked copies to compare.
 
 3 The top's global routing
 ==========================
