@@ -71,7 +71,14 @@ it is. The top's tree repair mirrors at the end of its session too: run once
 by hand in the shell's full environment on clean build F's top
 ``4_1_cts.odb``, at its 8 threads, it gave clean build F's
 ``4_2_cts_repair.odb`` byte for byte (``b667fce6...``), so it is left as it
-is. The top's global routing, which also mirrors in its session, was not
-tested.
+is. The top's global routing also mirrors in its session, after its repair.
+Run twice by hand on the same tree-repair database of the derated-views
+trial (``runs/clean_build_f.rst``, section 8), from scripts that differ
+only in where the repair exception and the route command are written
+(commit after 8204613) and from another folder, its log is the same line
+for line up to ``optimize_mirroring`` (HPWL after 409,636.9 against
+409,636.8 um) and differs after it: the report reads SS setup -40.1
+against -39.3 ps. So the same dependence is there; it is not yet
+changed.
 
 Clean build F itself runs on 2f6f3a2, with mirroring in the tree stage.

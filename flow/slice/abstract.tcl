@@ -129,14 +129,10 @@ proc derated_constraints {lines} {
         }
         set port [get_ports $pin]
         set_input_delay 0 -clock clk $port
+        set setup [expr {$type eq "setup_rising"}]
         foreach edge {rise fall} {
-            if {$type eq "setup_rising"} {
-                set path [lindex [find_timing_paths -path_delay max -${edge}_from $port] 0]
-                set value [expr {$path eq "" ? "" : $period - [sta::time_sta_ui [$path slack]]}]
-            } else {
-                set path [lindex [find_timing_paths -path_delay min -${edge}_from $port] 0]
-                set value [expr {$path eq "" ? "" : -[sta::time_sta_ui [$path slack]]}]
-            }
+            set path [lindex [find_timing_paths -path_delay [expr {$setup ? "max" : "min"}] -${edge}_from $port] 0]
+            set value [expr {$path eq "" ? "" : ($setup ? $period : 0) - [sta::time_sta_ui [$path slack]]}]
             dict set constraints $pin $type $edge $value
         }
         set type ""

@@ -36,7 +36,8 @@ repair_timing -setup -repair_tns 100 -setup_margin 20 -verbose
 proc anchor_inputs {max_distance cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set anchored 0
+    # The pins lie on the south edge: each buffer goes straight above its pin.
+    set anchor_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.3}]
     set anchors {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -59,11 +60,8 @@ proc anchor_inputs {max_distance cell} {
             continue
         }
         set name anchor_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-        # The pins lie on the south edge: the buffer goes straight above its pin.
-        set core [$block getCoreArea]
         set x [expr {$px / double($dbu)}]
-        set y [expr {([$core yMin] / double($dbu)) + 0.3}]
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $anchor_y] \
             -buffer_name $name
         # The tool appends a number to the name given: the buffer is the
         # pin's one load now.
@@ -73,7 +71,6 @@ proc anchor_inputs {max_distance cell} {
         }
         lappend anchors [[[lindex $loads 0] getInst] getName]
         puts [format "anchor: %s nearest load %.1f um, %s at its pin" [$bterm getName] $nearest $cell]
-        incr anchored
     }
     # The supplies are connected before dont_touch, which global_connect
     # then leaves alone.
@@ -81,7 +78,7 @@ proc anchor_inputs {max_distance cell} {
     foreach name $anchors {
         set_dont_touch [get_cells $name]
     }
-    puts "anchor: $anchored inputs anchored"
+    puts "anchor: [llength $anchors] inputs anchored"
 }
 anchor_inputs $input_anchor_distance $input_anchor_cell
 

@@ -129,6 +129,18 @@ proc repair_all {} {
     repair_timing -hold -hold_margin $::hold_margin
 }
 
+# The flow SDC leaves scan_en free, so that shift paths get hold repair, and
+# so times the slice scan inputs against the functional period, where the
+# functional SDC holds them false (the reason and its proof are given
+# there). Their setup is timed in the shift mode at sign-off (+556.6 ps at SS
+# in flat timing of clean build C). The repair round spent its setup repair
+# on them (-191.1 ps at u_slice_0 from scan_in[1]) and left the broadcast
+# paths, so the round and the global-route repair set their setup aside;
+# their hold stays.
+proc set_repair_exceptions {} {
+    set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+}
+
 # Worst setup and hold slack over all path groups at each corner
 proc report_slack_by_scene {file_name} {
     global tree_corners

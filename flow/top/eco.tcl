@@ -143,16 +143,6 @@ proc read_round_parasitics {} {
 }
 read_round_parasitics
 read_tree_sdc
-# The flow SDC leaves scan_en free, so that shift paths get hold repair, and
-# so times the slice scan inputs against the functional period, where the
-# functional SDC holds them false (the reason and its proof are given
-# there). Their setup is timed in the shift mode at sign-off (+556.6 ps at SS
-# in flat timing of clean build C). The round spent its setup repair on them
-# (-191.1 ps at u_slice_0 from scan_in[1]) and left the broadcast paths, so
-# their setup is set aside here; their hold stays.
-proc set_repair_exceptions {} {
-    set_false_path -setup -to [get_pins u_slice_*/scan_in*]
-}
 set_repair_exceptions
 set electrical_only [info exists ::env(ELECTRICAL_ONLY)]
 set round [expr {$electrical_only ? "electrical" : "eco"}]

@@ -24,13 +24,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # routing only ever starts from a clean global route.
 # The critical tenth of the nets, the spine's long wires among them, are
 # routed with the layers' resistance in view.
+proc route_design {report} {
+    global route_critical_nets
+    global_route \
+        -congestion_iterations    50 \
+        -congestion_report_file   $report \
+        -resistance_aware \
+        -critical_nets_percentage $route_critical_nets \
+        -verbose
+}
 estimate_parasitics -placement
-global_route \
-    -congestion_iterations    50 \
-    -congestion_report_file   $reports/route_congestion.rpt \
-    -resistance_aware \
-    -critical_nets_percentage $route_critical_nets \
-    -verbose
+route_design $reports/route_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on the routed wires
@@ -43,10 +47,10 @@ global_route \
 # route's parasitics, and the changed nets are routed again incrementally.
 #
 # The slice scan inputs are set aside from setup repair here as in the
-# repair round (eco.tcl gives the reason): on clean build F's placement the
-# repair started from -63.5 ps at u_slice_4/scan_in[2], with a start-point
-# TNS of -46,596 ps over 68 endpoints. The reports below are taken with them
-# set aside.
+# repair round (set_repair_exceptions in common.tcl gives the reason): on
+# clean build F's placement the repair started from -63.5 ps at
+# u_slice_4/scan_in[2], with a start-point TNS of -46,596 ps over 68
+# endpoints. The reports below are taken with them set aside.
 #
 # In that build the router, updating the repaired nets inside the repair,
 # stopped the stage with GRT-0232 on one gcell at the die's west edge
@@ -56,19 +60,14 @@ global_route \
 # the first route, which stops the stage on any overflow left.
 estimate_parasitics -global_routing
 report_slack_by_scene $reports/route_global_before_repair.txt
-set_false_path -setup -to [get_pins u_slice_*/scan_in*]
+set_repair_exceptions
 global_route -start_incremental -allow_congestion
 repair_all
 legalize
 optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-global_route \
-    -congestion_iterations    50 \
-    -congestion_report_file   $reports/route_congestion_final.rpt \
-    -resistance_aware \
-    -critical_nets_percentage $route_critical_nets \
-    -verbose
+route_design $reports/route_congestion_final.rpt
 
 # ------------------------------------------------------------------------------
 # Reports
