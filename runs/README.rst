@@ -103,6 +103,7 @@ clean build F, top round    f05fe23 repair, route      +9.8     0        +8.8   
 top sign-off 9              f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
 top sign-off 10             f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
 top GRT, derated views      491dd2b global route       -39.3    n/a      +7.9      0        n/a n/a        clean_build_f
+top GRT, route kept         --      global route       -17.8    n/a      +4.1      0        n/a n/a        top_global_route_keep
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -266,3 +267,9 @@ on the slice views and its figures written to ``runs/signoff.csv``. The
 derated views row is the top's tree, tree repair and global routing of
 f05fe23 run by hand on clean build F's placed top with the slice views of
 491dd2b (the record's section 8).
+
+The route-kept row is the same global-route stage run by hand on that
+trial's tree-repair database, keeping the incremental route after the repair
+where it leaves no overflow and without mirroring after the repair
+(``runs/top_global_route_keep.rst``); its change is committed with that
+record.

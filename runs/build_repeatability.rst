@@ -78,7 +78,9 @@ only in where the repair exception and the route command are written
 (commit after 8204613) and from another folder, its log is the same line
 for line up to ``optimize_mirroring`` (HPWL after 409,636.9 against
 409,636.8 um) and differs after it: the report reads SS setup -40.1
-against -39.3 ps. So the same dependence is there; it is not yet
-changed.
+against -39.3 ps. So the same dependence is there. The stage no longer
+mirrors after its repair (``runs/top_global_route_keep.rst``): without it,
+two runs on that database, one with 600 characters of padding in its
+environment, gave the same database byte for byte.
 
 Clean build F itself runs on 2f6f3a2, with mirroring in the tree stage.

@@ -55,19 +55,33 @@ route_design $reports/route_congestion.rpt
 # In that build the router, updating the repaired nets inside the repair,
 # stopped the stage with GRT-0232 on one gcell at the die's west edge
 # (x 2.28 um, y 120.27 um) with an overflow of 1, after a first route that
-# had reached none. Congestion is therefore allowed while the repair runs,
-# and the design is then routed again from scratch under the same rule as
-# the first route, which stops the stage on any overflow left.
+# had reached none. Congestion is therefore allowed while the repair runs.
+# The router writes its congestion report only where overflow is left: then
+# the design is routed again from scratch under the same rule as the first
+# route, which stops the stage on any overflow. Otherwise the incremental
+# route is kept. On clean build F's placed top with the derated slice views
+# (trial in runs/top_global_route_keep.rst), the kept route read -17.8 ps at
+# SS after the repair against -39.3 ps for the route from scratch.
+#
+# The stage does not mirror cells after its repair's legalisation:
+# optimize_mirroring there followed the process environment, so that the
+# same database gave two results (runs/build_repeatability.rst).
 estimate_parasitics -global_routing
 report_slack_by_scene $reports/route_global_before_repair.txt
 set_repair_exceptions
 global_route -start_incremental -allow_congestion
 repair_all
 legalize
-optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-route_design $reports/route_congestion_final.rpt
+set repair_congestion $reports/route_congestion_repair.rpt
+file delete $repair_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion
+if {[file exists $repair_congestion]} {
+    puts "route_global: overflow left after the repair, routing again from scratch"
+    route_design $reports/route_congestion_final.rpt
+} else {
+    puts "route_global: no overflow after the repair, incremental route kept"
+}
 
 # ------------------------------------------------------------------------------
 # Reports
