@@ -276,6 +276,24 @@ puts "eco: [expr {[dict size $insts_after] - [dict size $insts_before]}] cells a
       [dict size $touched] nets changed, $rerouted wires removed"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Detailed routing that keeps the untouched wires stopped clean build G's
+# round in its second optimisation iteration with DRT-1231 (no access point
+# on u_steer_2.op_q[147]/SI), after the round had placed its cells beside
+# routed pins. Every signal wire is therefore removed and the whole top is
+# routed again from its global-route guides, which every net keeps, so that
+# the router works out the access to every pin afresh. The top's first
+# detailed route takes about 17 minutes at 8 threads.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: $cleared signal wires removed for detailed routing"
 detailed_route \
     -output_drc           $reports/eco_drc.rpt \
     -droute_end_iter      64 \
