@@ -84,7 +84,7 @@ proc output_iterm {inst} {
 set removed {}
 set rebuilt_out {}
 set rebuilt_in {}
-set unbuffered_in [dict create]
+set port_moves {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     set chain {}
@@ -113,18 +113,15 @@ foreach bterm [$block getBTerms] {
         set iterms [[$bterm getNet] getITerms]
         if {[llength $iterms] != 1} { continue }
         set current [[lindex $iterms 0] getInst]
-        # The first cell on the port's net is its port buffer unless it is
-        # a detour buffer itself. In clean build G a long-wire buffer of
-        # repair stood first on scan_in[1] and scan_in[3], in the centre
-        # channel 80 um from their port in the east channel, and was kept as
-        # the port buffer: the round's repair then drove it from beside the
-        # port over about 200 um round the north slices, and sign-off found
-        # 445 ps of slew at its input. Such a buffer goes as well, and the
-        # path is rebuilt from the port.
-        if {[detour_buffer $current $channel_x]} {
-            lappend chain [$current getName]
-            dict set unbuffered_in $port 1
-        }
+        # The first cell on the port's net is taken as its port buffer. In
+        # clean build G a long-wire buffer of repair stood there on
+        # scan_in[1] and scan_in[3], in the centre channel 80 um from their
+        # port in the east channel: the round's repair then drove it from
+        # beside the port over about 200 um round the north slices, and
+        # sign-off found 445 ps of slew at its input. Such a buffer is moved
+        # beside its port and serves as the port buffer (legalisation below
+        # places it), so that the path is rebuilt from there.
+        set first [expr {[detour_buffer $current $channel_x] ? $current : ""}]
         while 1 {
             set output [output_iterm $current]
             if {$output eq "NULL"} { break }
@@ -139,11 +136,13 @@ foreach bterm [$block getBTerms] {
         }
         if {[above_spine $current]} { continue }
         lappend rebuilt_in $port
+        if {$first ne ""} {
+            lappend port_moves [list $first $bterm]
+        }
     }
     lappend removed {*}$chain
 }
-puts "eco: [llength $removed] detour buffers removed; [llength $rebuilt_out] scan outputs and [llength $rebuilt_in] scan inputs rebuilt,\
-      [dict size $unbuffered_in] of the inputs from the port"
+puts "eco: [llength $removed] detour buffers removed; [llength $rebuilt_out] scan outputs and [llength $rebuilt_in] scan inputs rebuilt"
 # Removal merges the nets on each side of a buffer, which incremental global
 # routing cannot do on nets that have only detailed routes (GRT-0703), so the
 # buffers go before it starts; the merged nets are marked for routing when
@@ -151,6 +150,18 @@ puts "eco: [llength $removed] detour buffers removed; [llength $rebuilt_out] sca
 if {[llength $removed]} {
     remove_buffers {*}$removed
 }
+# A moved port buffer stands 3 um inside the die from its port's centre.
+set die [$block getDieArea]
+set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach move $port_moves {
+    lassign $move inst bterm
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[$box yMin] > $die_mid_y ? [$box yMin] - 3 * $dbu - [[$inst getMaster] getHeight] : [$box yMax] + 3 * $dbu}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $port_moves] long-wire buffers first on a scan input moved beside their port"
 global_route -start_incremental
 
 # Three buffers up the east channel on every rebuilt path: at the spine's
@@ -212,19 +223,10 @@ foreach port $rebuilt_out {
 }
 set index 0
 foreach port $rebuilt_in {
-    set bterm [$block findBTerm $port]
-    set channel_x [port_x $bterm]
-    if {[dict exists $unbuffered_in $port]} {
-        # Rebuilt from the port: the new buffers drive the port net's loads.
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set port_x $channel_x
-        set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
-    } else {
-        set port_inst [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
-        lassign [inst_xy [$block findInst $port_inst]] port_x port_y
-        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $port_inst/Y]] -filter "direction == input"]
-    }
+    set port_inst [[[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] getName]
+    set channel_x [port_x [$block findBTerm $port]]
+    lassign [inst_xy [$block findInst $port_inst]] port_x port_y
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $port_inst/Y]] -filter "direction == input"]
     set far_x [lindex [iterm_xy [sta::sta_to_db_pin [lindex $loads 0]]] 0]
     foreach x [lreverse [spine_steps $channel_x $far_x]] step {5 4 3 2 1} {
         if {$x eq ""} { continue }
