@@ -104,6 +104,12 @@ top sign-off 9              f05fe23 sign-off           +10.4    n/a      +8.8   
 top sign-off 10             f05fe23 sign-off           +10.4    n/a      +8.8      0        0   3,459      clean_build_f
 top GRT, derated views      491dd2b global route       -39.3    n/a      +7.9      0        n/a n/a        clean_build_f
 top GRT, route kept         --      global route       -17.8    n/a      +4.1      0        n/a n/a        top_global_route_keep
+clean build G, slice        6ceb5d1 repair, route      +5.8     0        +7.1      0        0   n/a        clean_build_g
+slice sign-off 12           6ceb5d1 sign-off           +5.8     0        +7.1      0        0   4,342      clean_build_g
+clean build G, top GRT      6a9eb94 global route       +4.5     n/a      -1.3      0        n/a n/a        clean_build_g
+clean build G, top round 2  81dd23f repair, route      +10.5    0        +5.7      0        0   n/a        clean_build_g
+clean build G, top round 3  2518edf repair, route      +11.0    0        +7.4      0        0   n/a        clean_build_g
+top sign-off 12             2518edf sign-off           +12.0    n/a      +7.7      0        0   3,453      clean_build_g
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -273,3 +279,11 @@ trial's tree-repair database, keeping the incremental route after the repair
 where it leaves no overflow and without mirroring after the repair
 (``runs/top_global_route_keep.rst``); its change is committed with that
 record.
+
+Clean build G is ``make signoff`` in a clone of 6ceb5d1, begun again at
+6a9eb94, 81dd23f, 2518edf and 6983cc4 (``runs/clean_build_g.rst``). Its
+slice rows are the round's final line and slice sign-off 12 (SIGNOFF PASS).
+The top round rows give the touch-up's figures on the flow SDC before its
+detailed routing. Top sign-off 12's row gives its SS setup and FF hold on
+the slice views; its verdict is FAIL on the structure check only, since
+2518edf left 64 scan inputs unread.

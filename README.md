@@ -13,20 +13,18 @@ once and placed eight times around the spine of the top `isq_top`.
 
 The design is **not signed off**, and release 1.0 is not made. Both levels
 are built on the frozen outline of the specification (section 9.1): a slice
-of 75.168 x 120.960 um and a die of 325.296 x 289.980 um. Clean build F,
-`make signoff` from an empty build folder (slice flow at 2f6f3a2, top flow
-at f05fe23, `runs/clean_build_f.rst`), gives **SIGNOFF PASS** at the slice
-(slice sign-offs 9 and 10, and slice sign-off 11 with `--record`): setup
-+8.3 ps at SS, hold +11.3 ps at FF. The top's sign-off in that make (top
-sign-off 9) passes every check on the slice views but the record, whose
-figures dated from before the power check counted the slices (setup +10.4 ps
-at SS, hold +8.8 ps at FF); top sign-off 10, with `--record` on the same
-build, reads SIGNOFF PASS. Both verdicts time the top on the slice views. Flat timing of the same build fails at SS by
-24.9 ps on 50 paths from the top register `early_en` into two slices:
-the slice views left the SDC's 5% derates out of their setup and hold
-constraints, so the top, which signs off on the views, read those paths
-35 ps better than they are. The views now carry the derates (994daba);
-the next clean build redoes the views and the top with them.
+of 75.168 x 120.960 um and a die of 325.296 x 289.980 um. Clean build G,
+`make signoff` from an empty build folder (a clone of 6ceb5d1, begun again
+at 6a9eb94, 81dd23f, 2518edf and 6983cc4, `runs/clean_build_g.rst`), gives
+**SIGNOFF PASS** at the slice (slice sign-off 12): setup +5.8 ps at SS, hold
++7.1 ps at FF, with the derated slice views. The top of 2518edf (top
+sign-off 12) passed every check but structure: that commit's rebuild of the
+scan inputs left 64 of them unread, which shift simulation also caught. On
+the slice views it reads setup +12.0 ps at SS and hold +7.7 ps at FF, and
+flat timing of the same database passes (SS setup +6.1 ps, FF hold +7.7 ps,
+both modes), where clean build F had failed by 24.9 ps. Commit 6983cc4
+corrects the rebuild; the make begun from it had not finished when this was
+written, so no top sign-off of the corrected round is reported here.
 
 ## Targets and results
 
@@ -35,8 +33,8 @@ and sign-off figures are those of the run named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +8.336 ps, hold +11.3 ps (SIGNOFF PASS); +8.3 and +11.3 ps in the final reports | slice sign-offs 10 and 11 in clean build F (slice flow at 2f6f3a2) |
-| Core clock `clk`, top | 850 MHz at SS | setup +10.4 ps at SS, hold +8.8 ps at FF on the slice views; flat timing: setup -24.9 ps at SS (50 endpoints, `early_en` into two slices), hold +8.8 ps at FF | top sign-off 9 and `make flat-timing` in clean build F's `make signoff` (f05fe23) |
+| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +5.833 ps, hold +7.078 ps (SIGNOFF PASS); +5.8 ps setup in the final report | slice sign-off 12 in clean build G (slice flow at 6ceb5d1) |
+| Core clock `clk`, top | 850 MHz at SS | setup +12.0 ps at SS, hold +7.7 ps at FF on the slice views; flat timing: setup +6.1 ps at SS, hold +7.7 ps at FF, no failing endpoint; on a top whose 64 scan inputs the round had left unread (structure failed) | top sign-off 12 and `make flat-timing` in clean build G (top flow at 2518edf) |
 | Fabric clock `hclk` | 400 MHz | setup +207.0 ps at SS (path group `hclk`, func) | top sign-off 9 (clean build F, f05fe23) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
@@ -45,16 +43,16 @@ and sign-off figures are those of the run named.
 | Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.1% routed (4,375 of 8,554 um2) | slice sign-off 6 goals (f235b91), `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | top place 7 (cbd6b7f) |
 | Slice clock-pin slew | at most 60 ps at TT | 54.3 ps | slice sign-off 10 (clean build F) |
-| Top clock-pin slew | at most 60 ps at TT | 36.5 ps | top sign-off 9 (clean build F) |
+| Top clock-pin slew | at most 60 ps at TT | 40.0 ps | top sign-off 12 (clean build G, 2518edf) |
 | SLVT share | at most 35% of cells | slice 24.6% routed (7,710 of 31,378), top 0% routed (0 of 31,409) | `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba), `make top-check` on top route 3 (cbd6b7f; PASS, 19 of 19 items) |
 | Scan chains | at most 400 flops, 74 chains | slice 8 of 332 or 333, top 10 of 64 to 320 (third pass); 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice (second pass) | chain lists of slice place 8 and top place 8 (b38b937); `make shift-sim` on slice repair round 5 (0c533b6) and top route 3 (cbd6b7f) |
 | Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.43% on the worse rail (3.00 mV, 12.32 mW) | slice sign-off 10 (clean build F) |
-| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.79% on the worse rail (5.53 mV) at 117.44 mW, the slices' 98.54 mW included | top sign-off 9 (clean build F) |
-| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.331% VDD at `u_slice_0`, 1.099% VSS at `u_slice_2`; 0.814% and 0.718% at the cells next to their keep-outs | `make combined-drop` in clean build F (f05fe23) |
+| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.80% on the worse rail (5.57 mV) at 117.82 mW, the slices' 98.80 mW included | top sign-off 12 (clean build G, 2518edf) |
+| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.377% VDD at `u_slice_0`, 1.100% VSS at `u_slice_2`; 0.817% and 0.719% at the cells next to their keep-outs | `make combined-drop` in clean build G (2518edf) |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 10, top sign-off 9 (clean build F) |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off 10 (clean build F) |
 | DRC and LVS, slice | no class of error beyond a stock block's | DRC pass, LVS pass | slice sign-off 10 (clean build F) |
-| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top sign-off 9 (clean build F) |
+| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top sign-off 12 (clean build G, 2518edf) |
 
 ## Status
 
@@ -69,27 +67,23 @@ The RTL is frozen at commit f0df61e (specification, section 11).
 
 Open, each with its figure in `signoff/pending` where a check holds it:
 
-- flat timing: setup -24.9 ps at SS (50 endpoints, TNS -585.6 ps) in
-  clean build F, all from the top register `early_en` through
-  `cfg_early_en` into `u_select` of `u_slice_3` and `u_slice_7`. The slice
-  views left the SDC's derates out of their setup and hold constraints,
-  and the top on those views read +10.4 ps. The views now carry them
-  (994daba, `runs/clean_build_f.rst`); on clean build F's top the new slow
-  view reads -35.2 ps there, so the top's repair can see the paths. That
-  takes effect in the next clean build, which was not run;
-- the top's record item: top sign-off 9 failed only on it, since the
-  recorded top figures predated the power check's counting of the slices;
-  top sign-off 10 (`--record` on the same build) reads SIGNOFF PASS on the
-  slice views and has written them, so the next `make signoff` compares
-  with them;
-- the top's global routing routes the design again from scratch after its
-  repair (93ca61e), which left 28 slew misses and -54.1 ps on the flow SDC
-  for the repair round to mend; a route that keeps the repaired routes and
-  clears the overflow was not tried;
-- two slice changes not yet in a clean build: the mirroring stage of its
-  own (a7adc80, `runs/build_repeatability.rst`), since the tree stage's
-  mirroring followed the process environment, and the input anchors
-  (4ee570f, `runs/slice_input_anchors.rst`);
+- the top's sign-off: top sign-off 12 (clean build G, 2518edf) failed on
+  its structure check, 64 scan inputs unread after the round's scan-path
+  rebuild; shift simulation failed with it (10 of 74 chains shift).
+  6983cc4 corrects the rebuild (`runs/clean_build_g.rst`, section 6), and
+  its top sign-off had not run when this was written;
+- flat timing: it passes on top sign-off 12's database (SS setup +6.1 ps,
+  FF hold +7.7 ps, shift +578.4 and +7.7 ps), the first build on the
+  derated views; its row in `signoff/pending` stays until a sign-off of a
+  whole top passes with it. The paths closest to failing in flat timing
+  were the top outputs `iss_op[198]` and `iss_op[206]` (-2.3 and -3.7 ps
+  after the round in two attempts, before the touch-up's flavour swap),
+  whose budget is taken at the clock's mean arrival, about 6 ps earlier in
+  flat timing than on the slice views;
+- the round and touch-up now route the whole top again from its guides
+  (81dd23f), since keeping the untouched wires stopped clean build G with
+  DRT-1231; each then takes about 19 minutes of detailed routing, and the
+  touch-up's result is not repaired after that route;
 - release 1.0, which waits for a clean `make signoff` with SIGNOFF PASS at
   both levels and flat timing passing.
 
