@@ -215,5 +215,20 @@ their port``, ``scan_in[1]`` and ``scan_in[3]`` driven by ``wire3892`` and
 7 The fourth attempt
 ====================
 
-``make -j2 signoff`` begun again at 6983cc4, from the round. Its results are
-not in this record; they were not known when it was written.
+``make -j2 signoff`` begun again at 6983cc4, from the round. The round::
+
+    eco_flavours       setup    14.6 ps  tns      0.0 ps  hold   -2.2 ps  slew misses 8  cap misses 0
+    eco_repaired       setup    14.6 ps  tns      0.0 ps  hold   10.0 ps  slew misses 8  cap misses 0
+    eco: 554 cells added, 1100 nets changed, 379 wires removed
+
+Five of the eight slew misses are the inputs of moved port buffers
+(``wire3838/A`` 437.1 ps, ``wire3784/A``, ``wire3875/A``, ``wire3892/A``,
+``wire3807/A``). Their nets are the port nets, which keep their names, so
+the round reads them with the extracted wire of the routed top, from before
+the move, as the round's comment on renamed nets describes for nets whose
+pins change. This is a weakness of the round: its repair sees those nets as
+long, and it added 64 cells more than the third attempt, which matches the
+64 moved buffers; where those cells stand was not read. The touch-up reads
+the round's own extraction.
+
+The rest of this make was not known when this record was written.
