@@ -171,7 +171,17 @@ $(TOP_BUILD)/5_4_electrical.odb: $(call src,$(TOP_BUILD)/5_3_eco.spef $(TOP_ECO_
 	    ELECTRICAL_ONLY=1 $(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/eco.tcl)
 	@grep -E "^electrical" $(TOP_LOGS)/5_4_electrical.log
 
-$(TOP_BUILD)/final.odb: $(call src,$(TOP_BUILD)/5_4_electrical.odb $(TOP_FLOW)/fill.tcl $(TOP_TREE_DEPS))
+# A flavour swap on the touch-up's own extraction, which needs no routing
+# (see flow/top/eco_swap.tcl).
+$(TOP_BUILD)/5_4_electrical.spef: $(call src,$(TOP_BUILD)/5_4_electrical.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/common.tcl)
+	$(call top_run,5_5_extract,TOP_DB_IN=$(input) EXTRACT=$@ $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/5_5_swap.odb: $(call src,$(TOP_BUILD)/5_4_electrical.spef $(TOP_FLOW)/eco_swap.tcl $(TOP_ECO_DEPS))
+	$(call top_run,5_5_swap,TOP_DB_IN=$(TOP_BUILD)/5_4_electrical.odb TOP_SPEF=$(input) TOP_DB_OUT=$@ \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl)
+	@grep -E "^eco" $(TOP_LOGS)/5_5_swap.log
+
+$(TOP_BUILD)/final.odb: $(call src,$(TOP_BUILD)/5_5_swap.odb $(TOP_FLOW)/fill.tcl $(TOP_TREE_DEPS))
 	$(call top_run,5_3_fill,TOP_DB_IN=$(input) TOP_DB_OUT=$@ TOP_DEF_OUT=$(TOP_BUILD)/final.def \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
