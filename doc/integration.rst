@@ -19,10 +19,10 @@ Constraints. This document gives what the block asks of its surroundings.
 The block is built on the frozen outline of the Durgan-ISQ Block
 Specification, section 9.1: slices of 75.168 x 120.960 um on a die of
 325.296 x 289.980 um. The coordinates of sections 5 and 6 are those of that
-outline. The clock insertion delays of section 2 and the storm power of the
-top in section 5.3 are still those of top sign-off 5, on the first outline
-(a die of 316.656 x 285.660 um), since the top of the frozen outline has had
-no sign-off run yet.
+outline. The clock insertion table of section 2 is still that of top
+sign-off 5, on the first outline (a die of 316.656 x 285.660 um); the mean
+arrivals of release 1.0 are given below it. The storm power of section 5.3
+is that of the release 1.0 runs (clean build G, commit 2c91e80).
 
 1 Ports and Budgets
 ===================
@@ -106,8 +106,13 @@ every top register. The slice pin arrival is taken from the worst paths of the
 same run, which give it for ``u_slice_0`` at every corner and for
 ``u_slice_1`` and ``u_slice_5`` at SS (184.2 to 188.0 ps over the three). The
 slice's own insertion is the ``max_clock_tree_path`` of its timing views,
-written from the layout of slice sign-off 2 and read by top sign-off 5. The
-table is to be replaced by the figures of the release run.
+written from the layout of slice sign-off 2 and read by top sign-off 5.
+
+The top release run of release 1.0 (clean build G, commit 2c91e80) gives
+the mean clock arrival at the top's registers, from which the port budgets
+count, as 406.6 ps at SS, 303.8 ps at TT and 247.0 ps at FF for ``clk``, and
+61.9, 45.7 and 37.0 ps for ``hclk``, in both modes. The other rows of the
+table were not taken again from that run.
 
 3 Resets and Credits
 ====================
@@ -323,14 +328,14 @@ ready), in the functional mode at TT, is listed in the following table.
 =============================== =========== ======================================
 Level                           Power (mW)  Run
 =============================== =========== ======================================
-``isq_slice``, each instance    12.72       slice sign-off 2
-``isq_top``, slices included    120.2       top sign-off 5
-``isq_top``, its own cells      18.4        top sign-off 5, less 8 x 12.72
+``isq_slice``, each instance    12.35       slice release run, clean build G
+``isq_top``, slices included    117.81      top release run, clean build G
+``isq_top``, its own cells      19.01       top release run, less 98.80 mW
 =============================== =========== ======================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included. The drop limit of the Durgan-ISQ Block Specification, section
-7, is 3% per rail at 1.25 times this power (150.2 mW). The block's drop
+7, is 3% per rail at 1.25 times this power (147.3 mW). The block's drop
 analysis feeds every bump as an ideal source on the M9 straps under its pad
 (``flow/top/bump_sources.py``). The drop in the package and in the bumps
 themselves therefore lies outside that limit.
@@ -369,25 +374,16 @@ M9 straps cross every keep-out, which the rule allows.
 7 Open Items
 ============
 
-The block is not signed off. In clean build F (``make signoff`` from an
-empty build folder; slice flow at 2f6f3a2, top flow at f05fe23) the slice
-passes its sign-off (slice sign-offs 10 and 11), and the top passes every
-check of its sign-off on the slice views but the record item (top sign-off
-9), which top sign-off 10 records. The items open now are listed in the
-following table.
+Nothing is open. Release 1.0 is clean build G (``make signoff`` from an
+empty build folder; slice flow at 6ceb5d1, top flow at 2c91e80), where
+``signoff run --release`` reads SIGNOFF PASS at both levels and flat timing
+passes: setup +8.4 ps at SS and hold +7.9 ps at FF in the functional mode,
++577.3 and +7.9 ps in the shift mode. The slice Liberty views of the
+hand-off carry the SDC's derates in their setup and hold constraints
+(994daba), and the top was repaired and signed off on them.
 
-============================================ ================================= ========= ======================
-Item                                         Figure                            Limit     Run
-============================================ ================================= ========= ======================
-flat timing, setup at SS in func             -24.9 ps, 50 endpoints, from      0 ps      ``make flat-timing``,
-                                             ``early_en`` into ``u_slice_3``             clean build F
-                                             and ``u_slice_7``
-slice views' setup and hold constraints      without the SDC's derates: up     --        clean build F's views
-                                             to 45.6 ps short at SS; fixed
-                                             in 994daba, not yet rebuilt
-============================================ ================================= ========= ======================
-
-Until a build with the corrected views passes flat timing, the slice
-Liberty views of the hand-off understate the setup and hold constraints of
-the slice inputs, and a chip-level timing run on them reads the paths into
-the slices up to 45.6 ps better than they are at SS.
+The flat timing margin is the figure to keep in view at chip level: a
+chip-level run on the slice views reads the top's paths up to about 6 ps
+better than flat timing where a budget counts from the clock's mean arrival
+(section 2), since the mean over the slices' own registers is earlier than
+over the top's.

@@ -110,6 +110,10 @@ clean build G, top GRT      6a9eb94 global route       +4.5     n/a      -1.3   
 clean build G, top round 2  81dd23f repair, route      +10.5    0        +5.7      0        0   n/a        clean_build_g
 clean build G, top round 3  2518edf repair, route      +11.0    0        +7.4      0        0   n/a        clean_build_g
 top sign-off 12             2518edf sign-off           +12.0    n/a      +7.7      0        0   3,453      clean_build_g
+top swap stage              2c91e80 flavour swap       +14.3    0        +8.1      0        n/a n/a        clean_build_g
+top sign-off 14             2c91e80 sign-off           +14.3    n/a      +8.1      0        0   3,470      clean_build_g
+top release run             2c91e80 sign-off, release  +14.3    n/a      +8.1      0        0   3,470      clean_build_g
+slice release run           6ceb5d1 sign-off, release  +5.8     0        +7.1      0        0   4,342      clean_build_g
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -287,3 +291,6 @@ The top round rows give the touch-up's figures on the flow SDC before its
 detailed routing. Top sign-off 12's row gives its SS setup and FF hold on
 the slice views; its verdict is FAIL on the structure check only, since
 2518edf left 64 scan inputs unread.
+Top sign-off 14 and the two release runs read SIGNOFF PASS (the record's
+section 8); the swap stage's row is its own report after the swap, at SS on
+the flow SDC.

@@ -5,7 +5,7 @@
    ==========================================================================
 
 =====================================================================
-Run: clean build G, slice sign-off 12, top sign-offs 11 to 13
+Run: clean build G, slice sign-off 12, top sign-offs 11 to 14
 =====================================================================
 
 1 What was run
@@ -23,14 +23,16 @@ Run: clean build G, slice sign-off 12, top sign-offs 11 to 13
   synthesis had run. Every finished stage kept its result by checksum.
 - The top's repair round stopped it (section 4). It was begun again at
   81dd23f, at 2518edf (section 5) and at 6983cc4 (section 6), each time
-  from the round.
+  from the round, and at 2c91e80 (section 7) from the touch-up's result.
 - **Slice sign-off 12** is the slice's ``signoff`` step of these makes
   (``signoff run signoff/isq_slice.toml -j 6 --out
   build/signoff/isq_slice``, no ``--record``); the make runs the step every
   time, and each run read the same. **Top sign-off 11** is the top's step
   of the make begun at 81dd23f, which was stopped once its electrical check
   had failed; **top sign-off 12** that of the make begun at 2518edf, and
-  **top sign-off 13** that of the make begun at 6983cc4.
+  **top sign-off 13** that of the make begun at 6983cc4, stopped once its
+  slack check had failed, and **top sign-off 14** that of the make begun at
+  2c91e80.
 
 2 The slice
 ===========
@@ -231,4 +233,140 @@ long, and it added 64 cells more than the third attempt, which matches the
 64 moved buffers; where those cells stand was not read. The touch-up reads
 the round's own extraction.
 
-The rest of this make was not known when this record was written.
+The touch-up gave::
+
+    electrical_before  setup     1.1 ps  tns      0.0 ps  hold    7.4 ps  slew misses 2  cap misses 0
+    eco flavour pass 1: 5 endpoints under 10.0 ps, 27 cells to LVT, setup 10.1 ps
+    electrical_repaired setup    10.1 ps  tns      0.0 ps  hold    7.4 ps  slew misses 0  cap misses 0
+
+so the round's five port-buffer misses were not there once the round's own
+routing was extracted. ``make shift-sim`` passed (``shift_sim: 74 of 74
+chains shift end to end``). Flat timing by hand on the touch-up's database
+(as in section 5) read SS func setup +8.4 ps and FF func hold +7.9 ps, with
+no failing endpoint.
+
+Top sign-off 13 was stopped after 22 of its checks had run (DRC, mutants,
+levels, goals and the record had not). All passed but one, structure and
+electrical (13 of 13) among them::
+
+    FAIL  slack        29 of 30 items passed, 267 s
+            fail setup/func/SS: -0.00205 ns (at least 0), u_slice_7/bc_out_tag[4] to u_slice_4/bc_in_tag[60]; 1 of 7775 endpoints miss, by 0.00205 ns in all
+
+The touch-up had read +10.1 ps before it routed the whole top again from its
+guides (81dd23f), and no repair follows that route. Commit 2c91e80 adds a
+stage after the touch-up (``flow/top/eco_swap.tcl``): on the touch-up's own
+extraction it swaps the RVT cells on every path within 10 ps of a setup miss
+at SS to LVT of the same footprint, and places and routes nothing. Run by
+hand on this database with the extraction above, at 4 threads, it read::
+
+    SS   setup  worst slack       -2.0 ps      (before)
+    eco flavour pass 1: 3 endpoints under 10.0 ps, 11 cells to LVT, setup 14.3 ps
+    eco_swap: 11 cells swapped to LVT, slack after:
+    SS   setup  worst slack       14.3 ps
+
+with hold unchanged at every corner (+8.1 ps at FF). The make was begun again
+at 2c91e80 from that stage.
+
+8 Top sign-off 14, flat timing and the release runs
+===================================================
+
+The stage at 2c91e80 repeated the trial at the make's 8 threads::
+
+    eco flavour pass 1: 3 endpoints under 10.0 ps, 11 cells to LVT, setup 14.3 ps
+
+The make then ended with ``MAKE_EXIT=0``, every step passing: slice sign-off
+12 again (SIGNOFF PASS), top sign-off 14, shift simulation (74 of 74
+chains), four-state simulation, the slice and top floorplan checks, the
+clock-gate check, flat timing and the combined drop. Top sign-off 14 reads::
+
+    SIGNOFF PASS isq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing (``make -j4 flat-timing`` in the make)::
+
+    flat_timing: SS    shift setup worst     577.3 ps  TNS        0.0 ps  failing endpoints 0
+    flat_timing: SS    func  setup worst       8.4 ps  TNS        0.0 ps  failing endpoints 0
+    flat_timing: FF    shift hold  worst       7.9 ps  TNS        0.0 ps  failing endpoints 0
+    flat_timing: FF    func  hold  worst       7.9 ps  TNS        0.0 ps  failing endpoints 0
+
+``signoff run signoff/isq_top.toml --release -j 5 --out
+build/signoff/release_top`` and ``signoff run signoff/isq_slice.toml
+--release -j 3 --out build/signoff/release_slice`` were run on the same
+build at 2c91e80, beside the make's own top sign-off and flat timing (they
+began once the top's GDS and the slice's sign-off were written), and ``make
+handoff`` (20 lines in ``manifest.csv``) and ``make ir-results`` after them
+on the same build. Both release runs read SIGNOFF PASS:
+
+=============================================== =========== ===========
+Figure (release runs)                           isq_slice   isq_top
+=============================================== =========== ===========
+Setup slack at SS                               +5.833 ps   +14.253 ps
+Hold slack at FF                                +7.078 ps   +8.088 ps
+Storm power at TT                               12.35 mW    117.81 mW
+Static drop, worse rail                         0.46%       0.80%
+Clock-pin slew at TT                            54.8 ps     37.6 ps
+Cell area                                       4,342 um2   3,470 um2
+Mutants, control mutants                        29/30,      28/30,
+                                                18/20       20/20
+=============================================== =========== ===========
+
+``make ir-results`` on the make's sign-off folders (the drop maps are
+``runs/isq_top_VDD_drop.png``, ``runs/isq_top_VSS_drop.png``,
+``runs/isq_slice_VDD_drop.png`` and ``runs/isq_slice_VSS_drop.png``, written
+by ``scripts/ir_results.py``)::
+
+    Power at the storm run, as the sign-off power check gives it (mW; leakage is part of the groups)
+    level         total clock tree registers    logic   slices internal switching  leakage  check
+    isq_top     117.810      2.602     5.776   10.635   98.797    8.415    10.585   0.0130  pass
+    isq_slice    12.350      0.650     1.323   10.376    0.000    6.962     5.258   0.1298  pass
+
+::
+
+    Worst static drop at the storm run's power and at 1.25 times it
+    level      rail supply V      mV      % x1.25 mV x1.25 %      x um     y um  pin of, where
+    isq_slice  VDD     0.700    3.24  0.463     4.05   0.578     8.991    1.350  input4728, 120.5 um from the keep-out
+    isq_slice  VSS     0.700    2.25  0.321     2.81   0.401    30.456   36.180  wire15, 79.8 um from the keep-out
+    isq_top    VDD     0.700    5.29  0.755     6.61   0.944   117.126  168.210  place11862, spine, in the u_slice_1/u_slice_5 column
+    isq_top    VSS     0.700    5.58  0.798     6.98   0.997   122.148  122.040  place11297, spine, in the u_slice_1/u_slice_5 column
+
+Combined drop of each instance::
+
+    rail instance    top mV slice mV x1.25 mV      %  result
+    VDD  u_slice_0     4.47     3.24     9.64  1.377  pass
+    VDD  u_slice_1     4.31     3.24     9.43  1.348  pass
+    VDD  u_slice_2     4.27     3.24     9.39  1.341  pass
+    VDD  u_slice_3     4.23     3.24     9.33  1.333  pass
+    VDD  u_slice_4     2.62     3.24     7.33  1.047  pass
+    VDD  u_slice_5     4.29     3.24     9.41  1.344  pass
+    VDD  u_slice_6     4.30     3.24     9.42  1.346  pass
+    VDD  u_slice_7     4.00     3.24     9.05  1.293  pass
+    VSS  u_slice_0     2.89     2.25     6.42  0.917  pass
+    VSS  u_slice_1     3.91     2.25     7.69  1.099  pass
+    VSS  u_slice_2     3.92     2.25     7.70  1.100  pass
+    VSS  u_slice_3     2.69     2.25     6.16  0.880  pass
+    VSS  u_slice_4     3.42     2.25     7.08  1.012  pass
+    VSS  u_slice_5     3.25     2.25     6.87  0.981  pass
+    VSS  u_slice_6     3.33     2.25     6.97  0.995  pass
+    VSS  u_slice_7     3.31     2.25     6.94  0.992  pass
+    combined_drop: worst VDD at u_slice_0: 1.377% of 0.700 V (pass, limit 3.0%)
+    combined_drop: worst VSS at u_slice_2: 1.100% of 0.700 V (pass, limit 3.0%)
+
+Cells next to the keep-out corners::
+
+    rail instance   orient corner cell                      x um     y um  top mV cell mV x1.25 mV      %
+    VDD  u_slice_0  N      FILLER_436_1113                61.236  288.090    4.47   0.102     5.72  0.817
+    VDD  u_slice_1  N      FILLER_436_1113               144.612  288.090    4.31   0.102     5.51  0.787
+    VDD  u_slice_2  N      FILLER_436_1113               227.988  288.090    4.27   0.102     5.46  0.781
+    VDD  u_slice_3  N      FILLER_436_1113               311.364  288.090    4.23   0.102     5.41  0.773
+    VDD  u_slice_4  FS     FILLER_436_1113                61.236    1.890    2.62   0.102     3.40  0.486
+    VDD  u_slice_5  FS     FILLER_436_1113               144.612    1.890    4.29   0.102     5.49  0.784
+    VDD  u_slice_6  FS     FILLER_436_1113               227.988    1.890    4.30   0.102     5.50  0.786
+    VDD  u_slice_7  FS     FILLER_436_1113               311.364    1.890    4.00   0.102     5.13  0.733
+    VDD  1578 cells next to the corner, the worst at (61.236, 119.070) um in the slice
+    VSS  u_slice_0  N      FILLER_435_1112                61.182  287.820    2.89   0.111     3.75  0.536
+    VSS  u_slice_1  N      FILLER_435_1112               144.558  287.820    3.91   0.111     5.02  0.718
+    VSS  u_slice_2  N      FILLER_435_1112               227.934  287.820    3.92   0.111     5.04  0.719
+    VSS  u_slice_3  N      FILLER_435_1112               311.310  287.820    2.69   0.111     3.49  0.499
+    VSS  u_slice_4  FS     FILLER_435_1112                61.182    2.160    3.42   0.111     4.42  0.631
+    VSS  u_slice_5  FS     FILLER_435_1112               144.558    2.160    3.25   0.111     4.20  0.600
+    VSS  u_slice_6  FS     FILLER_435_1112               227.934    2.160    3.33   0.111     4.30  0.614
+    VSS  u_slice_7  FS     FILLER_435_1112               311.310    2.160    3.31   0.111     4.28  0.611

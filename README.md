@@ -9,22 +9,17 @@ on their own port in every cycle. Configuration registers and event counters
 sit behind AHB-Lite on the fabric clock. The slice `isq_slice` is hardened
 once and placed eight times around the spine of the top `isq_top`.
 
-![Routed top of clean build F (top flow at f05fe23, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
+![Routed top of clean build G (top flow at 2c91e80, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
 
-The design is **not signed off**, and release 1.0 is not made. Both levels
-are built on the frozen outline of the specification (section 9.1): a slice
-of 75.168 x 120.960 um and a die of 325.296 x 289.980 um. Clean build G,
-`make signoff` from an empty build folder (a clone of 6ceb5d1, begun again
-at 6a9eb94, 81dd23f, 2518edf and 6983cc4, `runs/clean_build_g.rst`), gives
-**SIGNOFF PASS** at the slice (slice sign-off 12): setup +5.8 ps at SS, hold
-+7.1 ps at FF, with the derated slice views. The top of 2518edf (top
-sign-off 12) passed every check but structure: that commit's rebuild of the
-scan inputs left 64 of them unread, which shift simulation also caught. On
-the slice views it reads setup +12.0 ps at SS and hold +7.7 ps at FF, and
-flat timing of the same database passes (SS setup +6.1 ps, FF hold +7.7 ps,
-both modes), where clean build F had failed by 24.9 ps. Commit 6983cc4
-corrects the rebuild; the make begun from it had not finished when this was
-written, so no top sign-off of the corrected round is reported here.
+Clean build G, `make signoff` from an empty build folder (a clone of
+6ceb5d1, begun again at 6a9eb94, 81dd23f, 2518edf, 6983cc4 and 2c91e80;
+`runs/clean_build_g.rst`), gives **SIGNOFF PASS** at both levels on the
+frozen outline of the specification (section 9.1), a slice of 75.168 x
+120.960 um on a die of 325.296 x 289.980 um: slice sign-off 12 (setup +5.8
+ps at SS, hold +7.1 ps at FF) and top sign-off 14 (setup +14.3 ps at SS,
+hold +8.1 ps at FF on the slice views). `signoff run --release` on the same
+build, at 2c91e80, reads **SIGNOFF PASS** at both levels (see Release 1.0
+below).
 
 ## Targets and results
 
@@ -33,8 +28,8 @@ and sign-off figures are those of the run named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +5.833 ps, hold +7.078 ps (SIGNOFF PASS); +5.8 ps setup in the final report | slice sign-off 12 in clean build G (slice flow at 6ceb5d1) |
-| Core clock `clk`, top | 850 MHz at SS | setup +12.0 ps at SS, hold +7.7 ps at FF on the slice views; flat timing: setup +6.1 ps at SS, hold +7.7 ps at FF, no failing endpoint; on a top whose 64 scan inputs the round had left unread (structure failed) | top sign-off 12 and `make flat-timing` in clean build G (top flow at 2518edf) |
+| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +5.833 ps, hold +7.078 ps (SIGNOFF PASS); +5.8 ps setup in the final report | slice sign-off 12 and the slice release run in clean build G (slice flow at 6ceb5d1) |
+| Core clock `clk`, top | 850 MHz at SS | setup +14.3 ps at SS, hold +8.1 ps at FF on the slice views (SIGNOFF PASS); flat timing: setup +8.4 ps at SS, hold +7.9 ps at FF, shift +577.3 and +7.9 ps, no failing endpoint | top release run and `make flat-timing` in clean build G (top flow at 2c91e80) |
 | Fabric clock `hclk` | 400 MHz | setup +207.0 ps at SS (path group `hclk`, func) | top sign-off 9 (clean build F, f05fe23) |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice sign-off 3 (0c533b6), storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice sign-off 3 (0c533b6), storm run |
@@ -42,17 +37,17 @@ and sign-off figures are those of the run named.
 | Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 16,458 synthesized | top synthesis (f0d9416) |
 | Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.1% routed (4,375 of 8,554 um2) | slice sign-off 6 goals (f235b91), `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | top place 7 (cbd6b7f) |
-| Slice clock-pin slew | at most 60 ps at TT | 54.3 ps | slice sign-off 10 (clean build F) |
-| Top clock-pin slew | at most 60 ps at TT | 40.0 ps | top sign-off 12 (clean build G, 2518edf) |
+| Slice clock-pin slew | at most 60 ps at TT | 54.8 ps | slice release run (clean build G) |
+| Top clock-pin slew | at most 60 ps at TT | 37.6 ps | top release run (clean build G, 2c91e80) |
 | SLVT share | at most 35% of cells | slice 24.6% routed (7,710 of 31,378), top 0% routed (0 of 31,409) | `scripts/check_floorplan.py` on clean build C's `final.odb` (d4491ba), `make top-check` on top route 3 (cbd6b7f; PASS, 19 of 19 items) |
 | Scan chains | at most 400 flops, 74 chains | slice 8 of 332 or 333, top 10 of 64 to 320 (third pass); 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice (second pass) | chain lists of slice place 8 and top place 8 (b38b937); `make shift-sim` on slice repair round 5 (0c533b6) and top route 3 (cbd6b7f) |
-| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.43% on the worse rail (3.00 mV, 12.32 mW) | slice sign-off 10 (clean build F) |
-| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.80% on the worse rail (5.57 mV) at 117.82 mW, the slices' 98.80 mW included | top sign-off 12 (clean build G, 2518edf) |
-| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.377% VDD at `u_slice_0`, 1.100% VSS at `u_slice_2`; 0.817% and 0.719% at the cells next to their keep-outs | `make combined-drop` in clean build G (2518edf) |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice sign-off 10, top sign-off 9 (clean build F) |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | slice sign-off 10 (clean build F) |
-| DRC and LVS, slice | no class of error beyond a stock block's | DRC pass, LVS pass | slice sign-off 10 (clean build F) |
-| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top sign-off 12 (clean build G, 2518edf) |
+| Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.46% on the worse rail (3.24 mV, 12.35 mW) | slice release run (clean build G) |
+| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.80% on the worse rail (5.58 mV) at 117.81 mW, the slices' 98.80 mW included | top release run (clean build G, 2c91e80) |
+| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.377% VDD at `u_slice_0`, 1.100% VSS at `u_slice_2`; 0.817% and 0.719% at the cells next to their keep-outs | `make combined-drop` in clean build G (2c91e80), `runs/clean_build_g.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | slice and top release runs (clean build G) |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | slice release run (clean build G) |
+| DRC and LVS, slice | no class of error beyond a stock block's | DRC pass, LVS pass | slice release run (clean build G) |
+| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top release run (clean build G, 2c91e80) |
 
 ## Status
 
@@ -65,27 +60,38 @@ integration notes (`doc/integration.rst`) and the hand-off target.
 
 The RTL is frozen at commit f0df61e (specification, section 11).
 
-Open, each with its figure in `signoff/pending` where a check holds it:
+Nothing is open in `signoff/pending`. Weaknesses noticed and left as they
+are (`runs/clean_build_g.rst`):
 
-- the top's sign-off: top sign-off 12 (clean build G, 2518edf) failed on
-  its structure check, 64 scan inputs unread after the round's scan-path
-  rebuild; shift simulation failed with it (10 of 74 chains shift).
-  6983cc4 corrects the rebuild (`runs/clean_build_g.rst`, section 6), and
-  its top sign-off had not run when this was written;
-- flat timing: it passes on top sign-off 12's database (SS setup +6.1 ps,
-  FF hold +7.7 ps, shift +578.4 and +7.7 ps), the first build on the
-  derated views; its row in `signoff/pending` stays until a sign-off of a
-  whole top passes with it. The paths closest to failing in flat timing
-  were the top outputs `iss_op[198]` and `iss_op[206]` (-2.3 and -3.7 ps
-  after the round in two attempts, before the touch-up's flavour swap),
+- the repair round and the touch-up route the whole top again from its
+  guides (81dd23f), since keeping the untouched wires stopped clean build G
+  with DRT-1231; each takes about 19 minutes of detailed routing, and only
+  the flavour swap of 2c91e80 follows the touch-up's route, with no other
+  repair;
+- in the round, a port buffer moved beside its port (6983cc4) keeps the
+  port net's name, so the round reads that net with its wire from before
+  the move and sees it as long; it added 64 cells more than the attempt
+  before, and where they stand was not read;
+- the top's setup margin in flat timing is +8.4 ps at SS, and the
+  closest paths earlier in the build were the top outputs `iss_op*`,
   whose budget is taken at the clock's mean arrival, about 6 ps earlier in
   flat timing than on the slice views;
-- the round and touch-up now route the whole top again from its guides
-  (81dd23f), since keeping the untouched wires stopped clean build G with
-  DRT-1231; each then takes about 19 minutes of detailed routing, and the
-  touch-up's result is not repaired after that route;
-- release 1.0, which waits for a clean `make signoff` with SIGNOFF PASS at
-  both levels and flat timing passing.
+- the `hclk` figure above is still that of top sign-off 9.
+
+## Release 1.0
+
+Release 1.0 is commit 2c91e80's design, built by clean build G's
+`make signoff` (`runs/clean_build_g.rst`, section 8), with `make handoff`
+and `make ir-results` on the same build. `signoff run
+signoff/isq_slice.toml --release` and `signoff run signoff/isq_top.toml
+--release` on that build both read SIGNOFF PASS; the top's reads
+`SIGNOFF PASS isq_top: 29 passed; not applicable: lock, frozen, antenna,
+rebuilt, faults`, and the slice's `SIGNOFF PASS isq_slice: 27 passed; not
+applicable: lock, frozen, macros, antenna, rebuilt, levels, faults`. No
+pending row remains. The release runs were not given `--record`:
+`runs/signoff.csv` holds the figures of slice sign-off 11 and top sign-off
+10 (clean build F), which the record item of both release runs passed
+against (19 of 19 items). Later commits change only documents and records.
 
 ## Tools
 
