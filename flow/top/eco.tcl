@@ -85,16 +85,6 @@ proc report_round {name} {
     report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.txt
 }
 
-# A cell's state is its outline, place and orientation: a change of flavour
-# keeps all three, so the cell stays locked and its wires stay in place.
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
 proc net_state {} {
     set state [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -130,17 +120,8 @@ proc inst_xy {inst} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Estimates first, so that the nets the round changes have wires; the SPEF
-# then replaces them on every net it holds (see the slice's repair round).
-# They are read again after each change of cells, since a swapped cell left
-# the estimator's nets stale in the slice's round (EST-0104).
-proc read_round_parasitics {} {
-    global tree_corners
-    estimate_parasitics -placement
-    foreach scene $tree_corners {
-        read_spef -corner $scene $::env(TOP_SPEF)
-    }
-}
+# read_round_parasitics (eco_timing.tcl) is called again after each change
+# of cells.
 read_round_parasitics
 read_tree_sdc
 set_repair_exceptions

@@ -19,48 +19,20 @@ set swap_margin 10.0
 set swap_passes 3
 
 open_tree_stage 0
-set block [ord::get_db_block]
-estimate_parasitics -placement
-foreach scene $tree_corners {
-    read_spef -corner $scene $::env(TOP_SPEF)
-}
+read_round_parasitics
 read_tree_sdc
 set_repair_exceptions
 
-proc master_state {} {
-    global block
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
+# Only flavours may change: a swap keeps every cell's outline, place and
+# orientation (instance_state), and anything else would need placement and
+# routing, which this stage does not do.
 report_slack_by_scene $reports/swap_before.txt
-set before [master_state]
+set before [instance_state]
 set swapped [swap_flavours $swap_margin $swap_passes]
 report_slack_by_scene $reports/swap_after.txt
-
-# Only masters of the same footprint may change: any other change would need
-# placement and routing, which this stage does not do.
-set after [master_state]
-if {[dict size $after] != [dict size $before]} {
-    error "eco_swap: the number of cells changed"
+if {[instance_state] ne $before} {
+    error "eco_swap: a cell was added, removed, moved or given another outline"
 }
-set changed 0
-dict for {name value} $after {
-    lassign [dict get $before $name] old_master old_location old_orient
-    lassign $value new_master new_location new_orient
-    if {$old_location ne $new_location || $old_orient ne $new_orient} {
-        error "eco_swap: $name moved"
-    }
-    if {$old_master ne $new_master} {
-        if {[footprint $old_master] ne [footprint $new_master]} {
-            error "eco_swap: $name changed from $old_master to $new_master"
-        }
-        incr changed
-    }
-}
-puts "eco_swap: $changed cells swapped to LVT, slack after:"
+puts "eco_swap: $swapped cells swapped to LVT, slack after:"
 puts [string trim [read [set f [open $reports/swap_after.txt]]]][close $f]
 write_db $::env(TOP_DB_OUT)

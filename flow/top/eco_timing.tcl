@@ -3,7 +3,7 @@
 # Timing steps of the top's repair round and electrical touch-up
 # ==============================================================================
 #
-# Sourced by eco.tcl, with the slice views of every tree corner, the routed
+# Sourced by eco.tcl and eco_swap.tcl, with the slice views of every tree corner, the routed
 # database and its extracted wires loaded, and the tree SDC read.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -134,6 +134,32 @@ proc swap_flavours {margin max_passes} {
         if {$swapped == 0} { break }
     }
     return $total
+}
+
+# ------------------------------------------------------------------------------
+# Cell state and parasitics (shared with eco_swap.tcl)
+# ------------------------------------------------------------------------------
+
+# A cell's state is its outline, place and orientation: a change of flavour
+# keeps all three, so the cell stays locked and its wires stay in place.
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Estimates first, so that the nets the round changes have wires; the SPEF
+# then replaces them on every net it holds (see the slice's repair round).
+# They are read again after each change of cells, since a swapped cell left
+# the estimator's nets stale in the slice's round (EST-0104).
+proc read_round_parasitics {} {
+    global tree_corners
+    estimate_parasitics -placement
+    foreach scene $tree_corners {
+        read_spef -corner $scene $::env(TOP_SPEF)
+    }
 }
 
 # ------------------------------------------------------------------------------
