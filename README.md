@@ -91,7 +91,11 @@ applicable: lock, frozen, macros, antenna, rebuilt, levels, faults`. No
 pending row remains. The release runs were not given `--record`:
 `runs/signoff.csv` holds the figures of slice sign-off 11 and top sign-off
 10 (clean build F), which the record item of both release runs passed
-against (19 of 19 items). Later commits change only documents and records.
+against (19 of 19 items). Later commits change documents and records, and
+a9dad8c moves two procedures of the top's repair round into
+`flow/top/eco_timing.tcl` for the swap stage to call; run on that build's
+touch-up database, the swap stage then wrote its database byte for byte, and
+the round itself was not run again after the move.
 
 ## Tools
 
