@@ -72,11 +72,19 @@ set_output_delay {*}$fabric -max 1250 [get_ports {ahb_readyout ahb_rdata* ahb_re
 set_output_delay {*}$fabric -min 0    [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
 
 # Fabric reset
-# The reset comes from a register of the fabric's reset controller early in
-# the cycle. It also forces the AHB-Lite outputs to their reset values
-# directly, so it cannot take the 1250 ps of an AHB-Lite input.
-set_input_delay  {*}$fabric -max 600  [get_ports hresetn]
+set_input_delay  {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay  {*}$fabric -min 0    [get_ports hresetn]
+
+# isq_csr forces the AHB-Lite outputs to the idle response while hresetn is
+# low. The release moves none of them, because the state behind them is idle
+# after a reset of one edge or more, so the rising hresetn reaches no output.
+# The bench asserts this at every release (isq_ahb_monitor).
+set_false_path -rise_from [get_ports hresetn] -to [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
+# AHB-Lite lets the reset be asserted asynchronously, so the falling hresetn
+# has no edge to be timed from. The outputs settle to the idle response
+# within the gates' delay, and the fabric, in reset with it, takes no
+# response until the release.
+set_false_path -fall_from [get_ports hresetn] -to [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
 
 # Scan chains 0 to 72 run on clk and chain 73 on hclk. The tester captures
 # scan_out only in the shift mode, with scan_en high at the shift clock. In

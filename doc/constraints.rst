@@ -69,7 +69,7 @@ Ports                                 Dir     Clock    Delay
 ``iss_*``                             out     ``clk``  590 ps
 ``cred_return``, ``wake_*``           out     ``clk``  590 ps
 ``ahb_*`` inputs                      in      ``hclk`` 1250 ps
-``hresetn``                           in      ``hclk`` 600 ps
+``hresetn``                           in      ``hclk`` 1250 ps
 ``ahb_*`` outputs                     out     ``hclk`` 1250 ps
 ``scan_in[72:0]``                     in      ``clk``  600 ps
 ``scan_in[73]``                       in      ``hclk`` 600 ps
@@ -93,10 +93,10 @@ sign-off 5, -46.3 ps). Held to the clock period alone (no output delay), the
 scan outputs read 356.3 ps of slack at SS on top route 6, and a sign-off run
 on it rejected the zero budget.
 
-``hresetn`` forces the AHB-Lite outputs to their reset values through gates,
-so an input delay of 1250 ps would leave nothing for that logic against the
-1250 ps output budget. The fabric's reset controller drives it from a
-register, and it is given 600 ps.
+``hresetn`` is the AHB-Lite reset and takes the 1250 ps of every AHB-Lite
+input, into each register that it resets in both modes. ``isq_csr`` also
+forces the AHB-Lite outputs to the idle response through gates while
+``hresetn`` is low, and those paths are false (section 5).
 
 4 Slice Port Budgets
 ====================
@@ -177,9 +177,9 @@ which the shift protocol gives, since both clocks run at 100 MHz whenever
 every clock edge; with ``--control-lead 2`` (2 ns from the change to the next
 edge) it fails, which ``make checks-bad-inputs`` shows.
 
-The top's exceptions are listed in the following table. Each but the last
-keeps a bound on the setup side, and only the last removes a path, in the
-functional mode alone.
+The top's exceptions are listed in the following table. The ``rst_n`` and
+clock-crossing exceptions keep a bound on the setup side. The last three
+remove paths.
 
 ============================================ =================== =========================================
 Exception                                    Paths               Reason
@@ -191,6 +191,10 @@ Exception                                    Paths               Reason
 ``set_max_delay 1176 -ignore_clock_latency`` ``hclk`` to ``clk`` CTRL levels and the counter request
 ``set_false_path -hold``                     ``hclk`` to ``clk`` asynchronous clocks
 ``set_false_path -to`` (func only)           slices' ``scan_in`` scan inputs unused while ``scan_en`` is 0
+``set_false_path -rise_from``                ``hresetn`` to      the release moves no output
+                                             AHB-Lite outputs
+``set_false_path -fall_from``                ``hresetn`` to      asynchronous assertion, no edge to time
+                                             AHB-Lite outputs
 ============================================ =================== =========================================
 
 The counter holding register crosses to ``hclk`` without a synchronizer. It is
@@ -198,6 +202,28 @@ loaded before the acknowledge rises and read only after the synchronized
 acknowledge is seen, two ``hclk`` edges later, so a bound of one ``clk`` period
 leaves it settled. ``rst_n`` also has an input delay of 0 ps, which anchors its
 paths for the bound and keeps ``check_setup`` clean.
+
+The AHB-Lite interface forces ``ahb_readyout`` high and ``ahb_resp`` and
+``ahb_rdata`` low from ``hresetn`` itself, so that the idle response shows in
+every cycle of a fabric reset, the first one included. With 1250 ps of input
+delay and 1250 ps of output delay in a 2500 ps period, a path from
+``hresetn`` through those gates has no time left, and a timed arrival at
+1250 ps would leave 0 ps for it. The paths are false for both edges:
+
+- The release is synchronous to ``hclk``. After a reset that saw at least one
+  ``hclk`` edge, ``state_q`` is ``IDLE``, so the registered response behind
+  the gates is the idle one, and the rising ``hresetn`` moves no output. The
+  bench asserts this at every release, from the rising ``hresetn`` to the
+  next ``hclk`` edge, and a fault that resets ``state_q`` to the second ERROR
+  cycle fails that assertion (the ``[[fault]]`` of the top's sign-off
+  configuration).
+- AHB-Lite lets the reset be asserted asynchronously, so a falling
+  ``hresetn`` has no clock edge to be timed from. The outputs settle to the
+  idle response within the gates' delay, and the fabric, in reset with the
+  block, takes no response until the release.
+
+The paths from ``hresetn`` into the registers keep their 1250 ps budget and
+are timed in both modes.
 
 The slice's timing views time ``scan_in`` against ``clk`` whatever ``scan_en``
 is, since the ASAP7 scan flops' scan-input arcs do not depend on SE. Each

@@ -66,6 +66,13 @@ No.  Failing case                                 Severity   Fix                
 15   A fabric reset of one cycle during a         moderate   ``isq_csr`` raises no request for six ``hclk``       ``test=fabric_reset`` (read during a
      counter read let the late acknowledge                   cycles after ``hresetn`` is released or a read       short fabric reset, then a checked read)
      complete the next read with old data.                   ends with ERROR.
+16   ``hresetn`` at the 1250 ps of an AHB-Lite    serious    ``hresetn`` takes 1250 ps into every register in     ``test=fabric_reset`` (reset asserted in
+     input, through the gates that force the                 both modes. The paths from it to the three outputs   mid-cycle within a write's and a read's
+     idle response onto ``ahb_readyout``,                    are false: the release moves no output, since        data phase, then accesses in the first
+     ``ahb_resp`` and ``ahb_rdata``, leaves 0 ps             ``state_q`` is idle after a reset of one edge or     cycle after it), the bench's assertion
+     of the 1250 ps output budget, and a 600 ps              more, and the assertion may be asynchronous.         at every release, and the ``[[fault]]``
+     input delay was a budget that the                                                                            of the top's sign-off configuration
+     specification does not give.
 ==== ============================================ ========== ==================================================== ==========================================
 
 2 Notes

@@ -43,7 +43,7 @@ Credit, wakeup   ``cred_return[7:0]``, ``wake_valid[7:0]``,       out    west   
                  ``wake_tag[63:0]``
 Issue            ``iss_valid[7:0]``, ``iss_op[391:0]``            out    east   clk     590 ps         590 ps
 Fabric clock     ``hclk``                                         in     north  --      --             --
-Fabric reset     ``hresetn``                                      in     north  hclk    600 ps         600 ps
+Fabric reset     ``hresetn``                                      in     north  hclk    1250 ps        1250 ps
 AHB-Lite         ``ahb_sel``, ``ahb_addr[11:0]``,                 in     north  hclk    1250 ps        1250 ps
                  ``ahb_trans[1:0]``, ``ahb_write``,
                  ``ahb_size[2:0]``, ``ahb_wdata[31:0]``,
@@ -147,13 +147,13 @@ registers and resets every register directly.
 ----------------
 
 ``hresetn`` must be deasserted synchronously to ``hclk``, because it is the
-synchronous reset of ``isq_csr`` and passes no synchronizer. It has no
-minimum length. Its
-input delay is 600 ps, against the 1250 ps of the other AHB-Lite inputs,
-because it forces ``ahb_readyout``, ``ahb_rdata`` and ``ahb_resp`` to their
-reset values through gates, and an arrival at 1250 ps would leave nothing of
-the 1250 ps output budget. It must therefore come from a register of the
-fabric's reset controller, early in the ``hclk`` cycle.
+synchronous reset of ``isq_csr`` and passes no synchronizer. It may be
+asserted asynchronously, and a reset must see at least one rising ``hclk``
+edge. Its input delay is the 1250 ps of the other AHB-Lite inputs. While it
+is low, ``ahb_readyout``, ``ahb_rdata`` and ``ahb_resp`` show the idle
+response through gates, and the release moves none of them. The paths from
+``hresetn`` to these outputs are false in the block's constraints, and the
+chip's timing should treat them the same way.
 
 3.3 Credits after reset
 -----------------------

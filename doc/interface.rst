@@ -440,8 +440,9 @@ keeps its value and the core follows it again after the reset.
 ``hresetn`` is deasserted synchronously to ``hclk`` and is used directly as a
 synchronous reset of ``isq_csr``. In every cycle in which it is low,
 ``ahb_readyout`` is 1, ``ahb_resp`` and ``ahb_rdata`` are 0, and no transfer is
-accepted. In the first cycle after it is released a transfer is accepted
-normally. A fabric reset alone returns ``CTRL`` to its reset value, which the
+accepted. The release moves none of the three outputs, because the
+response logic is idle after a reset that saw a rising ``hclk`` edge. In the
+first cycle after it is released a transfer is accepted normally. A fabric reset alone returns ``CTRL`` to its reset value, which the
 core follows within three core cycles, and drops any request. The core is not
 reset: a snapshot in progress completes on the core side, and the holdoff of
 section 6.3 keeps its acknowledge from completing a later read.

@@ -23,13 +23,13 @@ isq_top,bench_window_start_ns,101.725
 isq_top,cell_area_um2,3459.47
 isq_top,core_area_um2,93626.7
 isq_top,die_area_um2,94329.3
-isq_top,excepted_endpoints,1134
-isq_top,exceptions,17
-isq_top,hold_slack_ns,0.008785
+isq_top,excepted_endpoints,1270
+isq_top,exceptions,21
+isq_top,hold_slack_ns,0.008088
 isq_top,max_delays_ns,11.176
 isq_top,period_ns,1.176
 isq_top,power_mw,117.444
-isq_top,setup_slack_ns,0.010397
+isq_top,setup_slack_ns,0.014253
 isq_top,synth_cells,16450
 isq_top,timed_endpoints,16789
 isq_top,wire_length_um,467333

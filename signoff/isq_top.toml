@@ -113,7 +113,7 @@ output_ns = [0.0, 1.250]
 
 [[timing.port]]
 name     = "hresetn"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 1.250]
 
 # Scan outputs are captured only in the shift mode. In the functional mode
 # they keep the shift mode's share of the period (600 ps of 10 ns) for a chip
@@ -149,6 +149,16 @@ input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 6
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The false paths from hresetn to the AHB-Lite outputs rest on the bench's
+# check that the release of the fabric reset moves no output.
+[[fault]]
+patch = "tests/cases/csr_release_moves_output.patch"
+fails = "bench"
 
 # ------------------------------------------------------------------------------
 # Power

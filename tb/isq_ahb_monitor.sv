@@ -91,6 +91,43 @@ module isq_ahb_monitor
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Release of the fabric reset
+  // ---------------------------------------------------------------------------
+
+  // The constraints take the paths from a rising hresetn to the outputs as
+  // false. That holds only if the release moves none of them, so from the
+  // rising hresetn to the next hclk edge every output must keep the idle
+  // response, after a reset that saw at least one hclk edge.
+  bit reset_edge = 1'b0;
+  bit releasing  = 1'b0;
+
+  function automatic void check_release();
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== '0)
+      fail($sformatf("readyout %b, resp %b, rdata %08h moved at the release of the fabric reset",
+                     ahb_readyout, ahb_resp, ahb_rdata));
+  endfunction
+
+  always @(negedge hresetn)
+    reset_edge = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      reset_edge = 1'b1;
+    releasing = 1'b0;
+  end
+
+  always @(posedge hresetn) begin
+    if (armed && reset_edge) begin
+      releasing = 1'b1;
+      check_release();
+    end
+  end
+
+  always @(ahb_readyout, ahb_resp, ahb_rdata)
+    if (releasing)
+      check_release();
+
+  // ---------------------------------------------------------------------------
   // Cycle
   // ---------------------------------------------------------------------------
 

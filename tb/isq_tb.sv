@@ -261,6 +261,22 @@ module isq_tb;
     #(DRIVE_NS) hresetn = 1'b1;
   endtask
 
+  // Starts the transfers and asserts hresetn in the middle of the first data
+  // phase, as AHB-Lite allows, for the given number of hclk edges. Returns
+  // right after the release.
+  task automatic reset_in_data_phase(ref ahb_transfer_t transfers [$], input int edges);
+    @(posedge hclk);
+    fork
+      u_master.run(transfers);
+      begin
+        @(posedge hclk);
+        #(HCLK_NS * 0.4) hresetn = 1'b0;
+        repeat (edges) @(posedge hclk);
+      end
+    join
+    #(DRIVE_NS) hresetn = 1'b1;
+  endtask
+
   // Waits until every op has issued and broadcast, and every slice has
   // returned all of its credits.
   task automatic drain(int limit = 6000);
@@ -1080,6 +1096,35 @@ module isq_tb;
     if (transfers[0].rdata != dispatched || transfers[1].rdata != broadcasts)
       fail($sformatf("after a one-cycle fabric reset cut a read, DISPATCHED, BROADCASTS read %0d, %0d, expected %0d, %0d",
                      transfers[0].rdata, transfers[1].rdata, dispatched, broadcasts));
+
+    // A fabric reset asserted in the middle of a cycle, as AHB-Lite allows,
+    // within the data phase of a CTRL write. The write is lost, and a read in
+    // the first cycle after the release returns the reset value.
+    set_ctrl(EARLY_EN | COUNT_EN);
+    transfers.delete();
+    transfers.push_back(transfer(1'b1, ADDR_CTRL, 0));
+    transfers.push_back(transfer(1'b0, ADDR_ID));
+    reset_in_data_phase(transfers, 2);
+    transfers.delete();
+    transfers.push_back(transfer(1'b0, ADDR_CTRL));
+    transfers.push_back(transfer(1'b0, ADDR_ID));
+    u_master.run(transfers);
+    if (!transfers[0].done || transfers[0].rdata != CTRL_RESET || transfers[1].rdata != ID_VALUE)
+      fail($sformatf("reads in the first cycle after a reset cut a write return %08h and %08h",
+                     transfers[0].rdata, transfers[1].rdata));
+
+    // The same within the data phase of a read
+    transfers.delete();
+    transfers.push_back(transfer(1'b0, ADDR_ID));
+    transfers.push_back(transfer(1'b0, ADDR_CTRL));
+    reset_in_data_phase(transfers, 1);
+    transfers.delete();
+    transfers.push_back(transfer(1'b1, ADDR_CTRL, COUNT_EN));
+    transfers.push_back(transfer(1'b0, ADDR_CTRL));
+    u_master.run(transfers);
+    if (!transfers[1].done || transfers[1].rdata != COUNT_EN)
+      fail($sformatf("CTRL reads %08h behind a write in the first cycle after a reset cut a read",
+                     transfers[1].rdata));
 
     // Fabric reset in mid-traffic
     set_ctrl(COUNT_EN);
