@@ -150,6 +150,8 @@ Target              Stage                            Output
                     repair round                     ``5_3_eco.odb``
 ``top-final``       extraction of the round          ``5_3_eco.spef``
                     electrical touch-up              ``5_4_electrical.odb``
+                    extraction of the touch-up       ``5_4_electrical.spef``
+                    flavour swap                     ``5_5_swap.odb``
                     fill and supply connections      ``final.odb``, ``final.def``
                     stream                           ``final.gds``
 ``top-route-image`` picture of the routed top        ``runs/isq_top_route.png``
@@ -165,16 +167,22 @@ estimates puts long-wire buffers on the straight line from the spine to the
 scan ports, over the slices, and legalization moves them into other
 channels; it moves clock sinks more than 40 um from their leaf buffer to the
 nearest leaf; it holds every pin to 320 ps of slew, as sign-off does, and
-repairs slew, setup and hold. Only new and resized cells are legalized, and
-only the changed nets are routed again. ``runs/top_eco.rst`` records the round.
+repairs slew, setup and hold. Only new and resized cells are legalized. The
+changed nets are routed globally again, and then every signal net is routed
+in detail from its global route, since an incremental detailed route stopped
+with DRT-1231 on nets that the round had not touched. ``runs/top_eco.rst``
+records the round.
 The round reads its SDC after the SPEF, since the SDC picks the clock pin of
 mean arrival for the port budgets when it is read.
 
 A net that the round routes again can come out longer than the wire it was
 judged on. The electrical touch-up (``ELECTRICAL_ONLY`` in
 ``flow/top/eco.tcl``) therefore extracts the round's result in a session of
-its own and repairs only slew and capacitance on it, routing again only the
-nets that it changes; it writes its input unchanged when nothing misses.
+its own and repairs only slew and capacitance on it, and routes as the round
+does. It writes its input unchanged when nothing misses.
+The flavour swap (``flow/top/eco_swap.tcl``) then extracts the touch-up's
+result and swaps RVT cells on paths within 10 ps of a setup miss at SS to
+the LVT cell of the same footprint, which needs no placement or routing.
 Every legalization of the top reaches 45 um across and 125 um up, so that a
 buffer that repair put over a slice reaches a channel
 (``runs/clean_rebuild_pass.rst``).

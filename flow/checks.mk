@@ -7,7 +7,7 @@ CHECKS_BUILD  := $(BUILD)/checks
 SIGNOFF_TOP   := $(BUILD)/signoff/isq_top
 SIGNOFF_SLICE := $(BUILD)/signoff/isq_slice
 
-.PHONY: shift-sim four-state flat-timing flat-clean flat-timing-placed combined-drop top-check checks-bad-inputs
+.PHONY: shift-sim four-state flat-timing flat-clean flat-timing-placed combined-drop top-check top-cells clock-insertion checks-bad-inputs
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -114,6 +114,32 @@ top-check:
 	    status=$$?; grep -v ORD-0039 $(CHECKS_BUILD)/top_check.log; exit $$status
 
 # ------------------------------------------------------------------------------
+# Top cells by origin
+# ------------------------------------------------------------------------------
+
+# Reads every stage database of the top and the top's sign-off folder, for
+# the cell table of the top back-end notes.
+top-cells:
+	@mkdir -p $(CHECKS_BUILD)
+	timeout 900 openroad -python -no_splash -exit scripts/top_cells.py $(TOP_BUILD) $(SIGNOFF_TOP) \
+	    > $(CHECKS_BUILD)/top_cells.log 2>&1; status=$$?; grep -v ORD-0039 $(CHECKS_BUILD)/top_cells.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# Reads the hand-off views (make handoff), one corner a session, for the
+# clock insertion table of the integration notes.
+clock-insertion: $(LIB_FILES)
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in SS TT FF; do \
+	    CORNER=$$corner HANDOFF=$(HANDOFF) LIB_DIR=$(LIB_DIR) timeout 900 \
+	        sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
+	        > $(CHECKS_BUILD)/clock_insertion_$$corner.log 2>&1 || { tail -n 5 $(CHECKS_BUILD)/clock_insertion_$$corner.log; exit 1; }; \
+	    grep "^clock_insertion" $(CHECKS_BUILD)/clock_insertion_$$corner.log; \
+	done
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -139,6 +165,8 @@ checks-bad-inputs: $(LIB_FILES)
 	    FLAT_TOP_NETLIST=$(TOP_BUILD)/1_synth.v FLAT_SLICE_NETLIST=$(SLICE_BUILD)/synth.v \
 	    FLAT_TOP_SPEF=$(BAD_SPEF) FLAT_SLICE_SPEF=$(BAD_SPEF) \
 	    timeout 600 sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl)
+	$(call expect_failure,top_cells_slice_power,timeout 900 openroad -python -no_splash -exit \
+	    scripts/top_cells.py $(TOP_BUILD) $(SIGNOFF_SLICE))
 	$(call expect_failure,drop_over,$(PYTHON) scripts/combined_drop.py tests/cases/drop_top_over tests/cases/drop_slice)
 	$(call expect_failure,drop_missing,$(PYTHON) scripts/combined_drop.py \
 	    tests/cases/drop_top_missing tests/cases/drop_slice)
@@ -146,3 +174,4 @@ checks-bad-inputs: $(LIB_FILES)
 	    scripts/check_top_floorplan.py $(TOP_CHECK_DB) tests/cases/top_settings_wrong_layer.tcl \
 	    $(SLICE_FLOW)/settings.tcl)
 	$(MAKE) --no-print-directory ir-results-bad-input
+	$(MAKE) --no-print-directory handoff-sdc-bad-input

@@ -17,7 +17,7 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF)/,isq_slice.gds isq_top.gds isq_slice.le
                     isq_slice_SS.lib isq_slice_TT.lib isq_slice_FF.lib \
                     isq_slice_SS.spef isq_slice_TT.spef isq_slice_FF.spef \
                     isq_top_SS.spef isq_top_TT.spef isq_top_FF.spef \
-                    isq_slice_func.sdc isq_slice_shift.sdc isq_top_func.sdc isq_top_shift.sdc bumps.csv)
+                    bumps.csv)
 
 $(HANDOFF)/isq_slice.gds:       $(SLICE_BUILD)/final.gds
 $(HANDOFF)/isq_top.gds:         $(TOP_BUILD)/final.gds
@@ -31,15 +31,14 @@ $(HANDOFF)/isq_slice_FF.spef:   $(SLICE_BUILD)/final_FF.spef
 $(HANDOFF)/isq_top_SS.spef:     $(TOP_BUILD)/final.spef
 $(HANDOFF)/isq_top_TT.spef:     $(TOP_BUILD)/final.spef
 $(HANDOFF)/isq_top_FF.spef:     $(TOP_BUILD)/final.spef
-$(HANDOFF)/isq_slice_func.sdc:  $(SLICE_SDC_FUNC)
-$(HANDOFF)/isq_slice_shift.sdc: $(SLICE_SDC_SHIFT)
-$(HANDOFF)/isq_top_func.sdc:    $(TOP_SDC_FUNC)
-$(HANDOFF)/isq_top_shift.sdc:   $(TOP_SDC_SHIFT)
 $(HANDOFF)/bumps.csv:           $(BUMP_MAP)
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Standalone SDCs of both levels and modes, with their check
+include flow/handoff_sdc.mk
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -78,11 +77,13 @@ $(HANDOFF)/isq_top.v: scripts/handoff_netlist.tcl $(TOP_BUILD)/final.odb
 # Manifest
 # ------------------------------------------------------------------------------
 
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/isq_slice.v $(HANDOFF)/isq_top.v
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/isq_slice.v $(HANDOFF)/isq_top.v $(HANDOFF_SDCS) $(HANDOFF_BUDGETS)
 MANIFEST      := $(HANDOFF)/manifest.csv
 
-SDC_NOTE     := sources /opt/signoff/sdc.tcl for at_mean_arrival and is read after the routed netlist is linked \
-                with ::clock_tree_built set to 1 so that port budgets follow the built tree
+SDC_NOTE     := standalone with every budget on a reference pin picked at SS on the built tree and checked by make handoff-sdc-check
+BUDGET_NOTE  := port budgets as timed at SS on the hand-off netlist and parasitics
+sdc_origin    = write_sdc of $(1) by scripts/handoff_sdc.tcl on $(HANDOFF)/$(2).v and $(HANDOFF)/$(2)_SS.spef
+budget_origin = table of scripts/handoff_sdc.tcl beside $(1)
 slice_spef_origin = copy of $(SLICE_BUILD)/final_$(1).spef from report_final.tcl
 TOP_SPEF_ORIGIN  := extraction of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/eco.tcl
 
@@ -113,10 +114,14 @@ handoff: $(HANDOFF_VIEWS)
 	$(call manifest_row,isq_top_SS.spef,isq_top,SS,-,handoff,$(TOP_SPEF_ORIGIN),$(SPEF_NOTE))
 	$(call manifest_row,isq_top_TT.spef,isq_top,TT,-,handoff,$(TOP_SPEF_ORIGIN),$(SPEF_NOTE))
 	$(call manifest_row,isq_top_FF.spef,isq_top,FF,-,handoff,$(TOP_SPEF_ORIGIN),$(SPEF_NOTE))
-	$(call manifest_row,isq_slice_func.sdc,isq_slice,-,func,committed,copy of $(SLICE_SDC_FUNC),$(SDC_NOTE))
-	$(call manifest_row,isq_slice_shift.sdc,isq_slice,-,shift,committed,copy of $(SLICE_SDC_SHIFT),$(SDC_NOTE))
-	$(call manifest_row,isq_top_func.sdc,isq_top,-,func,committed,copy of $(TOP_SDC_FUNC),$(SDC_NOTE))
-	$(call manifest_row,isq_top_shift.sdc,isq_top,-,shift,committed,copy of $(TOP_SDC_SHIFT),$(SDC_NOTE))
+	$(call manifest_row,isq_slice_func.sdc,isq_slice,-,func,handoff,$(call sdc_origin,$(SLICE_SDC_FUNC),isq_slice),$(SDC_NOTE))
+	$(call manifest_row,isq_slice_shift.sdc,isq_slice,-,shift,handoff,$(call sdc_origin,$(SLICE_SDC_SHIFT),isq_slice),$(SDC_NOTE))
+	$(call manifest_row,isq_top_func.sdc,isq_top,-,func,handoff,$(call sdc_origin,$(TOP_SDC_FUNC),isq_top),$(SDC_NOTE))
+	$(call manifest_row,isq_top_shift.sdc,isq_top,-,shift,handoff,$(call sdc_origin,$(TOP_SDC_SHIFT),isq_top),$(SDC_NOTE))
+	$(call manifest_row,isq_slice_func_budgets.txt,isq_slice,SS,func,handoff,$(call budget_origin,isq_slice_func.sdc),$(BUDGET_NOTE))
+	$(call manifest_row,isq_slice_shift_budgets.txt,isq_slice,SS,shift,handoff,$(call budget_origin,isq_slice_shift.sdc),$(BUDGET_NOTE))
+	$(call manifest_row,isq_top_func_budgets.txt,isq_top,SS,func,handoff,$(call budget_origin,isq_top_func.sdc),$(BUDGET_NOTE))
+	$(call manifest_row,isq_top_shift_budgets.txt,isq_top,SS,shift,handoff,$(call budget_origin,isq_top_shift.sdc),$(BUDGET_NOTE))
 	$(call manifest_row,bumps.csv,isq_top,-,-,top-bumps,copy of $(BUMP_MAP) as committed,)
 	@test $$(( $$(wc -l < $(MANIFEST).tmp) - 1 )) -eq $(words $(HANDOFF_VIEWS)) || \
 	    { echo "handoff: the manifest does not list every view"; exit 1; }
