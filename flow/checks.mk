@@ -175,3 +175,4 @@ checks-bad-inputs: $(LIB_FILES)
 	    $(SLICE_FLOW)/settings.tcl)
 	$(MAKE) --no-print-directory ir-results-bad-input
 	$(MAKE) --no-print-directory handoff-sdc-bad-input
+	$(MAKE) --no-print-directory handoff-top-views-bad-input

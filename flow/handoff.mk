@@ -40,6 +40,9 @@ $(HANDOFF_COPIES):
 # Standalone SDCs of both levels and modes, with their check
 include flow/handoff_sdc.mk
 
+# The top's LEF and Liberty views, with their check
+include flow/handoff_top.mk
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
@@ -77,7 +80,7 @@ $(HANDOFF)/isq_top.v: scripts/handoff_netlist.tcl $(TOP_BUILD)/final.odb
 # Manifest
 # ------------------------------------------------------------------------------
 
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/isq_slice.v $(HANDOFF)/isq_top.v $(HANDOFF_SDCS) $(HANDOFF_BUDGETS)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/isq_slice.v $(HANDOFF)/isq_top.v $(TOP_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_BUDGETS)
 MANIFEST      := $(HANDOFF)/manifest.csv
 
 SDC_NOTE     := standalone with every budget on a reference pin picked at SS on the built tree and checked by make handoff-sdc-check
@@ -89,6 +92,8 @@ TOP_SPEF_ORIGIN  := extraction of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/eco.tcl
 
 GDS_NOTE     := streamed with the slice layout merged
 NETLIST_NOTE := cells without a signal pin (fill and taps) are left out
+TOP_LIB_NOTE := derated input constraints at 50 ps slew (0 at FF) and timed clock-to-output tables (shortest at FF) \
+                without the false hresetn arcs
 SPEF_NOTE    := the kit has one extraction rule set so the SS TT and FF files hold the same extraction
 
 # $(1) file, $(2) level, $(3) corner, $(4) mode, $(5) make stage, $(6) origin, $(7) note
@@ -106,6 +111,10 @@ handoff: $(HANDOFF_VIEWS)
 	$(call manifest_row,isq_slice_SS.lib,isq_slice,SS,func,slice-abstract,copy of $(SLICE_LIB_SS),)
 	$(call manifest_row,isq_slice_TT.lib,isq_slice,TT,func,slice-abstract,copy of $(SLICE_LIB_TT),)
 	$(call manifest_row,isq_slice_FF.lib,isq_slice,FF,func,slice-abstract,copy of $(SLICE_LIB_FF),)
+	$(call manifest_row,isq_top.lef,isq_top,-,-,handoff,write_abstract_lef of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/abstract.tcl,supply pins are the M9 straps only)
+	$(call manifest_row,isq_top_SS.lib,isq_top,SS,func,handoff,write_timing_model of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/abstract.tcl,$(TOP_LIB_NOTE))
+	$(call manifest_row,isq_top_TT.lib,isq_top,TT,func,handoff,write_timing_model of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/abstract.tcl,$(TOP_LIB_NOTE))
+	$(call manifest_row,isq_top_FF.lib,isq_top,FF,func,handoff,write_timing_model of $(TOP_BUILD)/final.odb by $(TOP_FLOW)/abstract.tcl,$(TOP_LIB_NOTE))
 	$(call manifest_row,isq_slice.v,isq_slice,-,-,handoff,write_verilog of $(SLICE_BUILD)/final.odb,$(NETLIST_NOTE))
 	$(call manifest_row,isq_top.v,isq_top,-,-,handoff,write_verilog of $(TOP_BUILD)/final.odb,$(NETLIST_NOTE))
 	$(call manifest_row,isq_slice_SS.spef,isq_slice,SS,-,slice-final,$(call slice_spef_origin,SS),$(SPEF_NOTE))
