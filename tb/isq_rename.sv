@@ -212,6 +212,18 @@ module isq_rename
     end
   endfunction
 
+  // Grandparent tags move only the cycle in which an op issues, so a directed
+  // case may name any op sent with dest_vld, whatever rule 6 would give.
+  function automatic void named_grandparent(int id, output logic [TAG_W-1:0] first,
+                                            output logic [TAG_W-1:0] second);
+    if (!ops.exists(id) || !ops[id].sent || !ops[id].request.dest_vld) begin
+      $display("BENCH FAIL: rename: op %0d is named as a grandparent but was not sent with dest_vld", id);
+      $finish;
+    end
+    first  = ops[id].dest;
+    second = ops[id].dest;
+  endfunction
+
   function automatic void source_of(int parent, int dest,
                                     output logic [TAG_W-1:0] tag, output bit ready);
     if (parent == NO_OP) begin
@@ -244,6 +256,8 @@ module isq_rename
     op.src_rdy = {ready1, ready0};
     grandparents(op.request.source0, op.src0, ready0, op.gp0a, op.gp0b);
     grandparents(op.request.source1, op.src1, ready1, op.gp1a, op.gp1b);
+    if (op.request.grandparent != NO_OP)
+      named_grandparent(op.request.grandparent, op.gp0a, op.gp0b);
     op.sent = 1'b1;
     ops[id] = op;
 
@@ -347,10 +361,11 @@ module isq_rename
       request.slice = pick_slice();
       if (request.slice < 0)
         break;
-      request.latency  = pick_latency();
-      request.dest_vld = random_below(rng, 100) < dest_vld_pct;
-      request.source0  = generator == GEN_STORM ? NO_OP : pick_producer();
-      request.source1  = generator == GEN_STORM ? NO_OP : pick_producer();
+      request.latency     = pick_latency();
+      request.dest_vld    = random_below(rng, 100) < dest_vld_pct;
+      request.source0     = generator == GEN_STORM ? NO_OP : pick_producer();
+      request.source1     = generator == GEN_STORM ? NO_OP : pick_producer();
+      request.grandparent = NO_OP;
       id = add_op(request);
       if (!fill_lane(id, lane))
         break;

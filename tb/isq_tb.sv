@@ -365,13 +365,14 @@ module isq_tb;
   // ===========================================================================
 
   function automatic int op(int slice, int latency, int source0 = NO_OP, int source1 = NO_OP,
-                            bit dest_vld = 1'b1);
+                            bit dest_vld = 1'b1, int grandparent = NO_OP);
     op_request_t request;
-    request.slice    = slice;
-    request.latency  = latency;
-    request.dest_vld = dest_vld;
-    request.source0  = source0;
-    request.source1  = source1;
+    request.slice       = slice;
+    request.latency     = latency;
+    request.dest_vld    = dest_vld;
+    request.source0     = source0;
+    request.source1     = source1;
+    request.grandparent = grandparent;
     return u_rename.add_op(request);
   endfunction
 
@@ -595,6 +596,40 @@ module isq_tb;
     expect_issue("first consumer of X", k1, start + 9);
     expect_issue("second consumer of X", k2, start + 9);
     expect_issue("consumer of Y", z, start + 11);
+
+    // Multi-cycle parents
+    for (int s = 0; s < SLICES; s++)
+      for (int latency = 2; latency <= 4; latency++)
+        squash_multi_cycle(s, latency);
+  endtask
+
+  // P (latency 2 to 4) wakes early from H and is confirmed by G's broadcast.
+  // C waits on P, and its grandparent tags name G in place of rule 6, so C is
+  // speculatively ready in the two cycles after G broadcasts. Every select of
+  // C in that window is squashed, also in the cycle of P's broadcast, which
+  // carries cancel=1. C then wakes through the parent match and issues
+  // exactly L cycles after P.
+  task automatic squash_multi_cycle(int slice, int latency);
+    int     h;
+    int     g;
+    int     p;
+    int     c;
+    longint start;
+    string  what;
+    h = op((slice + 1) % SLICES, 1);
+    g = op((slice + 2) % SLICES, 1, h);
+    p = op(slice, latency, g);
+    c = op((slice + 3) % SLICES, 1, p, NO_OP, 1'b1, g);
+    send('{h, g, p, c});
+    drain();
+
+    start = u_scoreboard.dispatch_cycle(h);
+    what  = $sformatf("latency-%0d parent P on slice %0d", latency, slice);
+    expect_issue("H", h, start + 5);
+    expect_issue("G", g, start + 7);
+    expect_issue(what, p, start + 8);
+    expect_wake(what, p, start + 6 + latency);
+    expect_issue({"early consumer of ", what}, c, start + 8 + latency);
   endtask
 
   // ===========================================================================
@@ -693,11 +728,44 @@ module isq_tb;
     expect_issue("consumer C", c, start + 10);
   endtask
 
+  // A and B (latency 4) own the next two lane cycles of the slice when the
+  // single-cycle op O is selected, so O's broadcast moves by two cycles. C
+  // waits on O, and its grandparent tags name B, which opens C's early window
+  // on the cycle of O's moved broadcast. That broadcast keeps cancel=0 and
+  // must confirm C, which issues three cycles after O.
+  task automatic lane_moved_twice(int slice);
+    int     a;
+    int     b;
+    int     o;
+    int     c;
+    longint start;
+    string  what;
+    a = op(slice, 4);
+    b = op(slice, 4);
+    send('{a, b});
+    o = op(slice, 1);
+    c = op((slice + 3) % SLICES, 1, o, NO_OP, 1'b1, b);
+    send('{o, c});
+    drain();
+
+    start = u_scoreboard.dispatch_cycle(a);
+    what  = $sformatf("single-cycle op O on slice %0d", slice);
+    expect_dispatch(what, o, start + 1);
+    expect_issue("latency-4 op A", a, start + 5);
+    expect_issue("latency-4 op B", b, start + 6);
+    expect_wake("latency-4 op B", b, start + 8);
+    expect_issue(what, o, start + 7);
+    expect_wake(what, o, start + 9);
+    expect_issue({"early consumer of ", what}, c, start + 10);
+  endtask
+
   task automatic test_lanes();
     lane_stream();
     lane_mix();
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < SLICES; s++) begin
       lane_moved_confirm(s);
+      lane_moved_twice(s);
+    end
   endtask
 
   // ===========================================================================

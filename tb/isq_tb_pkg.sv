@@ -12,7 +12,9 @@ package isq_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // A source names the id of the op that produces it, or NO_OP when the
-  // source is already available.
+  // source is already available. A directed case may set grandparent to an
+  // op id, and rename then gives that op's dest as both grandparent tags of
+  // source 0 in place of rule 6. Every other request leaves it at NO_OP.
   localparam int NO_OP = -1;
 
   typedef struct {
@@ -21,6 +23,7 @@ package isq_tb_pkg;
     bit dest_vld;
     int source0;
     int source1;
+    int grandparent;
   } op_request_t;
 
   // The op id is scrambled into ctl by an odd multiplier, which is a bijection
