@@ -200,3 +200,124 @@ set by the slice flow, whose placement repair took 517 s against 426 s
 before, since it shared the cores with the function half for most of that
 time. The mutant draws of this run gave the same verdicts and survivors as
 the run of section 5.
+
+7 Cancel Flag Cases
+===================
+
+The survivors of sections 2 and 4 were left because rename in the bench
+applied rule 6 of the dispatch rules to every op. That rule is rename's own
+choice. The Durgan-ISQ Interface Specification states in section 4 that
+grandparent tags affect only when an op issues, never whether the issue is
+correct, and sections 5.4 and 5.5 define the slice for any grandparent tags.
+A consumer whose early window covers a multi-cycle broadcast or a moved
+single-cycle broadcast is therefore legal traffic, and the reading of
+sections 2 and 4 that no legal traffic reaches these mutants was wrong. A
+request of the rename model may now name an op whose ``dest`` is given as
+both grandparent tags of source 0 in place of rule 6. Only the two cases
+below use it.
+
+The ``squash`` run adds a chain of H, G and P on three slices, with G waiting
+on H and P on G, and a consumer C of P on a fourth slice whose grandparent
+tags name G, the real outstanding parent of P. P has latency *L* of 2 to 4
+and wakes early from H. All four are presented in cycle *u*. H issues in
+*u+5*, G in *u+7* and P in *u+8* after one squash (section 5.5). G broadcasts
+in *u+6*, so C is speculatively ready in *u+7* and *u+8* (section 5.4). P's
+broadcast carries cancel=1 (section 5.2) and confirms nobody, so every early
+select of C is squashed and C issues exactly *L* cycles after P (section 5.3).
+The case runs with P on each of the eight slices at each latency, and its
+cycles are given in the following table.
+
+====== ================ ================== ================== ==========
+*L*    Lane cycle of P  P on ``wake_tag``  Early selects of C C issues
+====== ================ ================== ================== ==========
+2      u+7              u+8                u+7                u+10
+3      u+8              u+9                u+7, u+8           u+11
+4      u+9              u+10               u+7, u+8           u+12
+====== ================ ================== ================== ==========
+
+At latencies 2 and 3 the early select in P's lane cycle is decided by the
+cancel flag alone. With cancel=0 it would be confirmed, and C would issue one
+cycle early. At latency 4 the window closes before P broadcasts.
+
+The ``lanes`` run adds, on each slice *s*, the latency-4 ops A and B presented
+to *s* in cycle *u*, and the single-cycle op O for *s* with its consumer C on
+slice *s+3* in *u+1*. C's grandparent tags name B. A and B are selected in
+*u+3* and *u+4* and own the lane cycles *u+6* and *u+7*. O is selected in
+*u+5*, wants *u+6* and takes *u+8*, so its broadcast moves by two cycles
+(section 5.3). B broadcasts in *u+7*, which makes C speculatively ready in
+*u+8* and *u+9*. C is selected in *u+8*, and O's moved broadcast keeps
+cancel=0 and confirms it. The expected cycles are listed below.
+
+=============== ========== ===================
+Op              Issues     On ``wake_tag``
+=============== ========== ===================
+A               u+5        u+7
+B               u+6        u+8
+O               u+7        u+9
+C               u+10       --
+=============== ========== ===================
+
+A moved broadcast with cancel=1 would squash C, which would then issue in
+*u+11*. The cycle predictor models both flags from the latency and agreed
+with the RTL in every cycle of both runs.
+
+``make bench`` at commit d98715e passed at both levels, the top first.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 49 s
+   PASS  bench        15 of 15 items passed, 48 s
+
+The two runs changed as shown in the following table. The earlier figures
+come from the bench of the previous commit, built outside sign-off with a
+behavioural model of the kit's clock gate. All twelve runs took 5.4 s of RTL
+simulation at the top and 6.3 s at the slice, against the 40 s allowed.
+
+=========== ============ ============ ================ ================
+Run         Ops, before  Ops, after   Cycles compared, Cycles compared,
+                                      before           after
+=========== ============ ============ ================ ================
+squash      7            103          76               868
+lanes       79           111          490              842
+=========== ============ ============ ================ ================
+
+Both draws were then run at the same commit, one at a time with ``-j 3``.
+The slice draw took 122 s and the top draw 593 s, and both passed with no
+survivor.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 122 s
+   PASS  mutants      2 of 2 items passed, 593 s
+         note: all: set aside by rule, without proof, and redrawn: 8. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Each of the four former survivors now fails the run named below, on the
+directed expectation of the new case. Slice mutants 92 and 98 fail in the same
+cycle.
+
+.. code-block:: text
+
+   slice 92 (test=squash): BENCH FAIL: cycle 100: early consumer of latency-2 parent P on slice 0 issued in cycle 77, expected 78
+   slice 98 (test=squash): BENCH FAIL: cycle 100: early consumer of latency-2 parent P on slice 0 issued in cycle 77, expected 78
+   top 20 (test=squash):   BENCH FAIL: cycle 298: early consumer of latency-2 parent P on slice 2 issued in cycle 275, expected 276
+   top 1 (test=lanes):     BENCH FAIL: cycle 482: early consumer of single-cycle op O on slice 3 issued in cycle 449, expected 448
+
+The predictor reports the same cycles, and in the ``squash`` run the
+scoreboard's dependency check also fails on C.
+The draws before (section 5) and after are compared in the following table.
+
+=================== ========== ==========
+Draw                Before     After
+=================== ========== ==========
+isq_slice, all      29 of 30   30 of 30
+isq_slice, control  18 of 20   20 of 20
+isq_top, all        28 of 30   30 of 30
+isq_top, control    20 of 20   20 of 20
+=================== ========== ==========
+
+Slice mutant 24, the reset value of ``early_first``, was not caught but proved
+equivalent in this run and replaced, where the proof had stopped undecided
+before. The bench was not changed for it. The top draw proved mutants 2, 3
+and 30 equivalent and set mutant 8 aside under the clock gates' test-pin
+rule. Coverage and the gate-level runs were not repeated with the new cases,
+and random traffic still follows rule 6 throughout.
