@@ -19,10 +19,9 @@ Constraints. This document gives what the block asks of its surroundings.
 The block is built on the frozen outline of the Durgan-ISQ Block
 Specification, section 9.1: slices of 75.168 x 120.960 um on a die of
 325.296 x 289.980 um. The coordinates of sections 5 and 6 are those of that
-outline. The clock insertion table of section 2 is still that of top
-sign-off 5, on the first outline (a die of 316.656 x 285.660 um); the mean
-arrivals of release 1.0 are given below it. The storm power of section 5.3
-is that of the release 1.0 runs (clean build G, commit 2c91e80).
+outline. The clock insertion of section 2, the storm power of section 5.3
+and the views of section 7 are those of release 1.0.1, clean build I
+(``make signoff`` from an empty build folder at commit 6d4f7ef).
 
 1 Ports and Budgets
 ===================
@@ -83,36 +82,31 @@ Constraints, section 2). The chip needs no phase relation between ``clk`` and
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. A chip register that launches into the block or
 captures from it therefore sees the budgets of section 1 only when its own
-clock arrives with that mean. The insertion delays of top sign-off 5 are
+clock arrives with that mean. The insertion delays of clean build I are
 listed in the following table, in ps from the clock pin, for the functional
 mode. The shift mode reads the same.
 
 ========= ============================================ ======= ======= =======
 Clock     Sinks                                        SS      TT      FF
 ========= ============================================ ======= ======= =======
-``clk``   top registers (2,807), mean                  396.4   304.6   253.9
-``clk``   top registers, earliest                      375.2   280.6   228.4
-``clk``   top registers, latest                        417.4   327.4   287.6
-``clk``   ``u_slice_0/clk`` pin                        184.2   141.0   117.7
-``clk``   slice's own insertion, slice timing view     227.6   174.7   145.2
-``clk``   ``u_slice_0`` registers, pin and view        411.8   315.7   262.9
-``hclk``  top registers (64), mean                     60.1    44.4    36.0
-``hclk``  top registers, earliest                      59.5    43.7    35.3
-``hclk``  top registers, latest                        61.0    45.3    36.9
+``clk``   top registers (2,807), mean                  401.8   299.9   243.8
+``clk``   top registers, earliest                      376.6   286.1   232.8
+``clk``   top registers, latest                        418.8   316.8   261.0
+``clk``   slice ``clk`` pins (8), earliest             201.2   149.3   120.7
+``clk``   slice ``clk`` pins, latest                   211.7   161.8   134.7
+``clk``   slice's own insertion, slice timing view     227.2   170.1   137.6
+``clk``   slice registers, pin and view                428.4   319.4   258.3
+          to                                           438.9   331.9   272.3
+``hclk``  top registers (64), mean                     62.0    45.8    37.1
+``hclk``  top registers, earliest                      61.5    45.2    36.6
+``hclk``  top registers, latest                        62.6    46.5    37.9
 ========= ============================================ ======= ======= =======
 
-The register rows are the clock arrivals that the sign-off timer reports for
-every top register. The slice pin arrival is taken from the worst paths of the
-same run, which give it for ``u_slice_0`` at every corner and for
-``u_slice_1`` and ``u_slice_5`` at SS (184.2 to 188.0 ps over the three). The
-slice's own insertion is the ``max_clock_tree_path`` of its timing views,
-written from the layout of slice sign-off 2 and read by top sign-off 5.
-
-The top release run of release 1.0 (clean build G, commit 2c91e80) gives
-the mean clock arrival at the top's registers, from which the port budgets
-count, as 406.6 ps at SS, 303.8 ps at TT and 247.0 ps at FF for ``clk``, and
-61.9, 45.7 and 37.0 ps for ``hclk``, in both modes. The other rows of the
-table were not taken again from that run.
+Each figure is the midpoint of a pin's early and late arrival, as the
+sign-off timer takes its mean, and the means equal the clock arrivals of the
+top's sign-off run. The slice's own insertion is the ``max_clock_tree_path``
+of its timing view. ``make clock-insertion`` (``scripts/clock_insertion.tcl``)
+writes the figures from the hand-off views, one corner a session.
 
 3 Resets and Credits
 ====================
@@ -328,14 +322,14 @@ ready), in the functional mode at TT, is listed in the following table.
 =============================== =========== ======================================
 Level                           Power (mW)  Run
 =============================== =========== ======================================
-``isq_slice``, each instance    12.35       slice release run, clean build G
-``isq_top``, slices included    117.81      top release run, clean build G
-``isq_top``, its own cells      19.01       top release run, less 98.80 mW
+``isq_slice``, each instance    12.35       slice sign-off, clean build I
+``isq_top``, slices included    117.76      top sign-off, clean build I
+``isq_top``, its own cells      18.96       top sign-off, less 98.80 mW
 =============================== =========== ======================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included. The drop limit of the Durgan-ISQ Block Specification, section
-7, is 3% per rail at 1.25 times this power (147.3 mW). The block's drop
+7, is 3% per rail at 1.25 times this power (147.2 mW). The block's drop
 analysis feeds every bump as an ideal source on the M9 straps under its pad
 (``flow/top/bump_sources.py``). The drop in the package and in the bumps
 themselves therefore lies outside that limit.
@@ -371,19 +365,71 @@ finds no cell, row or M1 to M7 shape in the keep-out, and the report finds no
 top cell and no top shape on M1 to M7 in any of the eight. The top's M8 and
 M9 straps cross every keep-out, which the rule allows.
 
-7 Open Items
+7 Views
+=======
+
+The hand-off (``make handoff``) holds the GDS, LEF, Liberty, netlist and SPEF
+of both levels, the SDC of each level and mode, and the bump map, with a
+manifest. The chip places ``isq_top`` from its LEF abstract and times it from
+its Liberty views, or flat from the netlists and SPEF of both levels.
+
+The SDCs are written from the committed ones on the routed design, with
+every port budget on the register clock pin whose arrival is nearest the
+clock's mean (``-reference_pin``), and source no other file. Each is read
+alone on the hand-off netlist and SPEF (``make handoff-sdc-check``), where
+every budget and every endpoint's slack at SS equal those of the committed
+SDC within 0.01 ps and no endpoint is unconstrained. In OpenSTA the kit's
+clock gates pass no rising edge while SE is held at 1, because a falling arc
+under the condition (ENA) + (!ENA * SE) disables the gate's default arc. The
+check therefore reads the kit's clock gates without that condition, as a
+timer must to time the slice's gated registers in the shift mode.
+
+The top's LEF abstract gives the M9 straps as its supply pins and obstructs
+every layer from M1 to M9 over the die. Its Liberty views are written from
+the routed top on the slice views, one corner a session, with the input
+constraints timed with the derates at 50 ps of input slew (0 ps at FF),
+clock-to-output tables timed on the routed netlist (the shortest paths at
+FF) and no arcs from ``hresetn``, whose paths to the outputs are false
+(section 3.2). ``make handoff-top-views-check`` times each view in a
+one-instance wrapper against the routed netlist and SPEF under the same
+budgets, counted from the clock pin. The largest differences on clean build
+I are listed in the following table.
+
+====== ================ ============================================ =========
+Corner Setup and hold   Clock to output                              Bound
+====== ================ ============================================ =========
+SS     0.000 ps         -0.131 ps at ``iss_op[185]`` fall (longest)  0.132 ps
+TT     0.000 ps         -0.129 ps at ``iss_op[185]`` fall (longest)  0.130 ps
+FF     0.000 ps         -0.129 ps at ``iss_op[185]`` fall (shortest) 0.130 ps
+====== ================ ============================================ =========
+
+The setup and hold constraints are written to 0.00001 ps, so their bound is
+0.001 ps. An output's bound is the netlist's own departure at the 6 fF load
+from the straight line between the two index loads around it (5.76 and
+11.52 fF), along which the view interpolates, plus 0.001 ps. The output
+transition tables are those of ``write_timing_model`` and were not compared,
+and the views have no clock slew index.
+
+8 Open Items
 ============
 
-Nothing is open. Release 1.0 is clean build G (``make signoff`` from an
-empty build folder; slice flow at 6ceb5d1, top flow at 2c91e80), where
-``signoff run --release`` reads SIGNOFF PASS at both levels and flat timing
-passes: setup +8.4 ps at SS and hold +7.9 ps at FF in the functional mode,
-+577.3 and +7.9 ps in the shift mode. The slice Liberty views of the
-hand-off carry the SDC's derates in their setup and hold constraints
-(994daba), and the top was repaired and signed off on them.
+Nothing is open in the sign-off of release 1.0.1 (section 2 names the
+build). Flat timing on clean build I reads setup +16.5 ps at SS and hold
++7.3 ps at FF in the functional mode, and +573.9 and +7.3 ps in the shift
+mode. The slice Liberty views carry the SDC's derates in their setup and
+hold constraints, and the top was repaired and signed off on them.
 
-The flat timing margin is the figure to keep in view at chip level: a
-chip-level run on the slice views reads the top's paths up to about 6 ps
-better than flat timing where a budget counts from the clock's mean arrival
-(section 2), since the mean over the slices' own registers is earlier than
-over the top's.
+The flat timing margin is the figure to keep in view at chip level. Where a
+budget counts from the clock's mean arrival, a chip-level run on the slice
+views can read the top's paths a few ps better than flat timing, since flat
+timing takes the mean over every register, the slices' included, and the
+slices' registers are clocked 27 to 37 ps after the top's mean at SS
+(section 2).
+
+The slice's views were not checked as the top's are. Their clock-to-output
+tables at FF are timed after ``set_load`` on a net already timed on its
+SPEF, which the top's writer found to leave the earlier load in place, and
+they are timed with the derates, which the top then applies again. At SS
+and TT they keep ``write_timing_model``'s arcs, which on the top ran up to
+23.4 ps (SS) and 15.3 ps (TT) longer than the longest path. Flat timing,
+which reads the slices' netlists, passes on clean build I.

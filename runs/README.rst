@@ -114,6 +114,25 @@ top swap stage              2c91e80 flavour swap       +14.3    0        +8.1   
 top sign-off 14             2c91e80 sign-off           +14.3    n/a      +8.1      0        0   3,470      clean_build_g
 top release run             2c91e80 sign-off, release  +14.3    n/a      +8.1      0        0   3,470      clean_build_g
 slice release run           6ceb5d1 sign-off, release  +5.8     0        +7.1      0        0   4,342      clean_build_g
+top timing, G, new SDCs     cb1ccbb sign-off, timing   +14.3    n/a      +8.1      0        0   n/a        clean_build_h
+clean build H, top GRT      cb1ccbb global route       +2.6     n/a      +7.6      0        n/a n/a        clean_build_h
+clean build H, top round    cb1ccbb repair, route      +15.5    0        +10.0     0        0   n/a        clean_build_h
+top swap stage, H           cb1ccbb flavour swap       +14.1    0        +8.4      0        n/a n/a        clean_build_h
+slice sign-off 13           cb1ccbb sign-off           +5.8     0        +7.1      0        0   4,342      clean_build_h
+top sign-off 15             cb1ccbb sign-off           +15.3    n/a      +8.4      0        0   3,464      clean_build_h
+slice record run, H         6d4f7ef sign-off, record   +5.8     0        +7.1      0        0   4,342      clean_build_h
+top record run, H           6d4f7ef sign-off, record   +15.3    n/a      +8.4      0        0   3,464      clean_build_h
+clean build I, slice        6d4f7ef repair, route      +5.8     0        +7.1      0        0   n/a        clean_build_i
+clean build I, top GRT      6d4f7ef global route       +6.7     n/a      +5.3      0        n/a n/a        clean_build_i
+clean build I, top round    6d4f7ef repair, route      +12.3    0        +10.1     0        0   n/a        clean_build_i
+top touch-up, I             6d4f7ef touch-up           +17.3    0        +7.6      0        0   n/a        clean_build_i
+top swap stage, I           6d4f7ef flavour swap       +16.1    0        +7.3      0        n/a n/a        clean_build_i
+slice sign-off 14           6d4f7ef sign-off           +5.8     0        +7.1      0        0   4,342      clean_build_i
+top sign-off 16             6d4f7ef sign-off           +17.3    n/a      +7.3      0        0   3,467      clean_build_i
+slice record run 1.0.1      32db980 sign-off, record   +5.8     0        +7.1      0        0   4,342      clean_build_i
+top record run 1.0.1        32db980 sign-off, record   +17.3    n/a      +7.3      0        0   3,467      clean_build_i
+slice release run 1.0.1     32db980 sign-off, release  +5.8     0        +7.1      0        0   4,342      clean_build_i
+top release run 1.0.1       32db980 sign-off, release  +17.3    n/a      +7.3      0        0   3,467      clean_build_i
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -294,3 +313,15 @@ the slice views; its verdict is FAIL on the structure check only, since
 Top sign-off 14 and the two release runs read SIGNOFF PASS (the record's
 section 8); the swap stage's row is its own report after the swap, at SS on
 the flow SDC.
+
+Clean build H is one ``make signoff`` in a clone of cb1ccbb, uninterrupted
+(``runs/clean_build_h.rst``). The first H row times clean build G's routed
+top with the SDCs of cb1ccbb (``--only timing``). Its record runs were made
+from the project's checkout at 6d4f7ef, and its release runs were never
+read, since the build was lost with its machine.
+
+Clean build I is one ``make signoff`` in a clone of 6d4f7ef, uninterrupted
+(``runs/clean_build_i.rst``), and is release 1.0.1. Its record and release
+runs were made from the project's checkout with the bench of 32db980, which
+changes no stage of either level. The touch-up row gives its figures after
+repair, before its detailed routing.
