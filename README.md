@@ -89,17 +89,22 @@ are:
 - the build's own sign-off runs (slice sign-off 14, top sign-off 16) used
   the bench of 6d4f7ef and list the four mutants of `isq_select`'s squash
   logic that the bench's cancel flag cases (`runs/bench_mutants.rst`,
-  section 7) now catch; the release runs use the new bench.
+  section 7) now catch; the release runs use the new bench;
+- slice mutant 24, which resets the early-window flag `early_first` of an
+  empty entry to 1, survives the slice draw of `make check` (run at
+  5b2b4e3) when its proof does not settle there; the slice release run
+  proved it equivalent (every write clears the flag before the entry can
+  request), so no test can catch it.
 
 ## Release 1.0.1
 
 Release 1.0.1 is commit 6d4f7ef's design, built by clean build I's
 `make signoff` (`runs/clean_build_i.rst`), with `make handoff`, its checks
 (`make handoff-sdc-check`, `make handoff-top-views-check`) and
-`make ir-results` on the same build. The release commit adds the bench's
-cancel flag cases and the documents and records, and changes no stage of
-either level. The function is release 1.0's. It closes these items of
-release 1.0:
+`make ir-results` on the same build. The release commit is 5b2b4e3. It
+adds the bench's cancel flag cases (98082b0) and the documents and records
+to 6d4f7ef, and changes no stage of either level. The function is release
+1.0's. It closes these items of release 1.0:
 
 - `hresetn` takes the 1,250 ps of an AHB-Lite input into every register in
   both modes, and the paths from it to the three AHB-Lite outputs are false,
@@ -130,8 +135,8 @@ The test command is `make check`, which `.ci/run` calls. It runs
 `signoff --only lock,design,bench`, mutants and coverage beside the slice flow
 through placement with its floorplan and scan check, `signoff --early` on the
 placed slice and on the synthesized top, and the four-state check. On a clean
-clone with an empty `HOME` it passed in 8.5 minutes on 15 cores (commit
-6d4f7ef, at nice 10), with sign-off runs sharing the machine.
+clone with an empty `HOME` it passed in 8.1 minutes on 15 cores (commit
+5b2b4e3, at nice 10).
 
 Every stage depends on a checksum of each file it reads, sources and earlier
 stages' files alike (`build/sig`), so a checkout redoes nothing, an edit
