@@ -139,8 +139,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so a hold check from clk to hclk has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# The CTRL levels and the counter request reach clk through isq_sync.
-# One clk period bounds their delay to the first stage.
+# EARLY_EN, COUNT_CLEAR, the counter run level and the counter request reach
+# clk through isq_sync. The run level (COUNT_EN and not COUNT_CLEAR) is formed
+# in a register on hclk, so a cycle of skew between it and COUNT_CLEAR can
+# delay a count but never add one. One clk period bounds the delay to the
+# first stage.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check from hclk to clk has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

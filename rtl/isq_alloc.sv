@@ -12,6 +12,8 @@ module isq_alloc
   input  logic [1:0]                     wr_valid,
   input  logic [1:0][1:0][TAG_W-1:0]     wr_source,
   input  logic [1:0][1:0]                wr_source_ready,
+  input  logic [1:0][1:0][TAG_W-1:0]     wr_grand_a,
+  input  logic [1:0][1:0][TAG_W-1:0]     wr_grand_b,
   input  logic [SLICES-1:0]              bc_in_valid,
   input  logic [SLICES-1:0][TAG_W-1:0]   bc_in_tag,
 
@@ -20,6 +22,10 @@ module isq_alloc
 
   output logic [1:0][ENTRIES-1:0]        write_enable,
   output logic [1:0][1:0]                write_ready,
+  output logic [1:0][1:0]                write_seen_a,
+  output logic [1:0][1:0]                write_seen_b,
+  output logic [1:0][1:0]                write_early_first,
+  output logic [1:0][1:0]                write_early_second,
   output logic                           credit,
   output logic                           empty
 );
@@ -70,6 +76,73 @@ module isq_alloc
       end
 
       assign write_ready[port][n] = wr_source_ready[port][n] | (|hit);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bus history
+  // ---------------------------------------------------------------------------
+
+  // Lanes of the three cycles before the write cycle, for the in-flight
+  // grandparent match. The write-port op carries no seen state, because the
+  // top matches only its parent tags on the way.
+  localparam int HISTORY = 3;
+
+  logic [HISTORY-1:0][SLICES-1:0]            history_valid;
+  logic [HISTORY-1:0][SLICES-1:0][TAG_W-1:0] history_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[HISTORY-2:0], bc_in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_tag <= {history_tag[HISTORY-2:0], bc_in_tag};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-port grandparent match
+  // ---------------------------------------------------------------------------
+
+  // Sightings are split into the cycles of the presentation and before
+  // (history 2 and 1), the cycle after it (history 0) and the write cycle, so
+  // that the entry starts in the right cycle of its speculative window.
+  function automatic logic lanes_match(logic [SLICES-1:0] lane_valid,
+                                       logic [SLICES-1:0][TAG_W-1:0] lane_tag,
+                                       logic [TAG_W-1:0] tag);
+    logic hit;
+    hit = 1'b0;
+    for (int lane = 0; lane < SLICES; lane++) begin
+      hit = hit | (lane_valid[lane] & (lane_tag[lane] == tag));
+    end
+    return hit;
+  endfunction
+
+  for (genvar port = 0; port < 2; port++) begin : g_grand_port
+    for (genvar n = 0; n < 2; n++) begin : g_grand_source
+      logic a_early;
+      logic b_early;
+      logic a_before;
+      logic b_before;
+      logic a_now;
+      logic b_now;
+
+      assign a_early  = lanes_match(history_valid[2], history_tag[2], wr_grand_a[port][n])
+                      | lanes_match(history_valid[1], history_tag[1], wr_grand_a[port][n]);
+      assign b_early  = lanes_match(history_valid[2], history_tag[2], wr_grand_b[port][n])
+                      | lanes_match(history_valid[1], history_tag[1], wr_grand_b[port][n]);
+      assign a_before = a_early | lanes_match(history_valid[0], history_tag[0], wr_grand_a[port][n]);
+      assign b_before = b_early | lanes_match(history_valid[0], history_tag[0], wr_grand_b[port][n]);
+      assign a_now    = a_before | lanes_match(bc_in_valid, bc_in_tag, wr_grand_a[port][n]);
+      assign b_now    = b_before | lanes_match(bc_in_valid, bc_in_tag, wr_grand_b[port][n]);
+
+      assign write_seen_a[port][n]       = a_now;
+      assign write_seen_b[port][n]       = b_now;
+      assign write_early_first[port][n]  = a_now & b_now & ~(a_before & b_before);
+      assign write_early_second[port][n] = a_before & b_before & ~(a_early & b_early);
     end
   end
 

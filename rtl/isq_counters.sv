@@ -10,7 +10,7 @@ module isq_counters
   input  logic              rst_n,
 
   // Synchronized CTRL levels
-  input  logic              count_en,
+  input  logic              count_run,
   input  logic              count_clear,
 
   // Events
@@ -115,7 +115,7 @@ module isq_counters
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       count_q <= '0;
-    end else if (count_en) begin
+    end else if (count_run) begin
       for (int counter = 0; counter < COUNTERS; counter++) begin
         count_q[counter] <= count_q[counter] + {28'd0, events_q[counter]};
       end

@@ -30,7 +30,7 @@ module isq_csr
 
   // CTRL levels
   output logic        early_en,
-  output logic        count_en,
+  output logic        count_run,
   output logic        count_clear,
 
   // Snapshot handshake with isq_counters
@@ -162,8 +162,23 @@ module isq_csr
   end
 
   assign early_en    = ctrl_q[0];
-  assign count_en    = ctrl_q[1];
   assign count_clear = ctrl_q[2];
+
+  // The counters add on a registered run level (COUNT_EN and not
+  // COUNT_CLEAR) that crosses beside COUNT_CLEAR. The two synchronizers can
+  // resolve a cycle apart, and the run level is 1 only for a CTRL value that
+  // counts, so the skew can delay a count but never add one.
+  logic run_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      run_q <= CTRL_RESET[1] & ~CTRL_RESET[2];
+    end else if (state_q == WRITE && word_q == CTRL_WORD) begin
+      run_q <= ahb_wdata[1] & ~ahb_wdata[2];
+    end
+  end
+
+  assign count_run = run_q;
 
   // ---------------------------------------------------------------------------
   // Counter snapshot

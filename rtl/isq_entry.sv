@@ -13,6 +13,10 @@ module isq_entry
 
   input  logic [1:0]                     write_enable,
   input  logic [1:0][WR_OP_W-1:0]        write_op,
+  input  logic [1:0][1:0]                write_seen_a,
+  input  logic [1:0][1:0]                write_seen_b,
+  input  logic [1:0][1:0]                write_early_first,
+  input  logic [1:0][1:0]                write_early_second,
 
   input  logic [SLICES-1:0]              bc_in_valid,
   input  logic [SLICES-1:0]              bc_in_confirm,
@@ -35,10 +39,12 @@ module isq_entry
   // ---------------------------------------------------------------------------
 
   logic                  write;
+  logic                  port;
   logic [WR_OP_W-1:0]    op;
 
   assign write = |write_enable;
-  assign op    = write_enable[1] ? write_op[1] : write_op[0];
+  assign port  = write_enable[1];
+  assign op    = write_op[port];
 
   // ---------------------------------------------------------------------------
   // Payload
@@ -138,10 +144,10 @@ module isq_entry
     end else if (write) begin
       valid        <= 1'b1;
       ready        <= op[WR_SRC_RDY_LSB +: 2];
-      seen_a       <= '0;
-      seen_b       <= '0;
-      early_first  <= '0;
-      early_second <= '0;
+      seen_a       <= write_seen_a[port];
+      seen_b       <= write_seen_b[port];
+      early_first  <= write_early_first[port];
+      early_second <= write_early_second[port];
       confirm_ok   <= 1'b0;
     end else begin
       valid        <= valid & ~confirmed;

@@ -65,6 +65,12 @@ module isq_slice
   logic [1:0][1:0][TAG_W-1:0] port_source;
   logic [1:0][1:0]           port_source_ready;
   logic [1:0][1:0]           write_ready;
+  logic [1:0][1:0][TAG_W-1:0] port_grand_a;
+  logic [1:0][1:0][TAG_W-1:0] port_grand_b;
+  logic [1:0][1:0]           write_seen_a;
+  logic [1:0][1:0]           write_seen_b;
+  logic [1:0][1:0]           write_early_first;
+  logic [1:0][1:0]           write_early_second;
   logic [1:0][WR_OP_W-1:0]   write_op;
   logic [1:0][ENTRIES-1:0]   write_enable;
 
@@ -77,6 +83,10 @@ module isq_slice
     assign port_source[port][0]    = port_op[port][OP_SRC0_LSB +: TAG_W];
     assign port_source[port][1]    = port_op[port][OP_SRC1_LSB +: TAG_W];
     assign port_source_ready[port] = port_op[port][WR_SRC_RDY_LSB +: 2];
+    assign port_grand_a[port][0]   = port_op[port][OP_GP0A_LSB +: TAG_W];
+    assign port_grand_b[port][0]   = port_op[port][OP_GP0B_LSB +: TAG_W];
+    assign port_grand_a[port][1]   = port_op[port][OP_GP1A_LSB +: TAG_W];
+    assign port_grand_b[port][1]   = port_op[port][OP_GP1B_LSB +: TAG_W];
     assign write_op[port]          = (port_op[port] & ~READY_FIELD) | (WR_OP_W'(write_ready[port]) << WR_SRC_RDY_LSB);
   end
 
@@ -88,19 +98,25 @@ module isq_slice
   logic               confirm;
 
   isq_alloc u_alloc (
-    .clk             (clk),
-    .rst_n           (slice_rst_n),
-    .wr_valid        (wr_valid),
-    .wr_source       (port_source),
-    .wr_source_ready (port_source_ready),
-    .bc_in_valid     (bc_in_valid),
-    .bc_in_tag       (lane_tag),
-    .valid           (entry_valid),
-    .confirm         (confirm),
-    .write_enable    (write_enable),
-    .write_ready     (write_ready),
-    .credit          (credit),
-    .empty           (empty)
+    .clk                (clk),
+    .rst_n              (slice_rst_n),
+    .wr_valid           (wr_valid),
+    .wr_source          (port_source),
+    .wr_source_ready    (port_source_ready),
+    .wr_grand_a         (port_grand_a),
+    .wr_grand_b         (port_grand_b),
+    .bc_in_valid        (bc_in_valid),
+    .bc_in_tag          (lane_tag),
+    .valid              (entry_valid),
+    .confirm            (confirm),
+    .write_enable       (write_enable),
+    .write_ready        (write_ready),
+    .write_seen_a       (write_seen_a),
+    .write_seen_b       (write_seen_b),
+    .write_early_first  (write_early_first),
+    .write_early_second (write_early_second),
+    .credit             (credit),
+    .empty              (empty)
   );
 
   // ---------------------------------------------------------------------------
@@ -118,24 +134,28 @@ module isq_slice
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     isq_entry u_entry (
-      .clk           (clk),
-      .rst_n         (slice_rst_n),
-      .scan_en       (scan_en),
-      .cfg_early_en  (cfg_early_en),
-      .write_enable  ({write_enable[1][entry], write_enable[0][entry]}),
-      .write_op      (write_op),
-      .bc_in_valid   (bc_in_valid),
-      .bc_in_confirm (lane_confirm),
-      .bc_in_tag     (lane_tag),
-      .select_grant  (select_grant[entry]),
-      .valid         (entry_valid[entry]),
-      .request       (request[entry]),
-      .confirm_ok    (confirm_ok[entry]),
-      .ctl           (entry_ctl[entry]),
-      .dest          (entry_dest[entry]),
-      .dest_vld      (entry_dest_vld[entry]),
-      .source        (entry_source[entry]),
-      .lat           (entry_lat[entry])
+      .clk                (clk),
+      .rst_n              (slice_rst_n),
+      .scan_en            (scan_en),
+      .cfg_early_en       (cfg_early_en),
+      .write_enable       ({write_enable[1][entry], write_enable[0][entry]}),
+      .write_op           (write_op),
+      .write_seen_a       (write_seen_a),
+      .write_seen_b       (write_seen_b),
+      .write_early_first  (write_early_first),
+      .write_early_second (write_early_second),
+      .bc_in_valid        (bc_in_valid),
+      .bc_in_confirm      (lane_confirm),
+      .bc_in_tag          (lane_tag),
+      .select_grant       (select_grant[entry]),
+      .valid              (entry_valid[entry]),
+      .request            (request[entry]),
+      .confirm_ok         (confirm_ok[entry]),
+      .ctl                (entry_ctl[entry]),
+      .dest               (entry_dest[entry]),
+      .dest_vld           (entry_dest_vld[entry]),
+      .source             (entry_source[entry]),
+      .lat                (entry_lat[entry])
     );
   end
 

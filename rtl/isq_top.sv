@@ -438,9 +438,9 @@ module isq_top
   // ---------------------------------------------------------------------------
 
   logic        ctrl_early_en;
-  logic        ctrl_count_en;
+  logic        ctrl_count_run;
   logic        ctrl_count_clear;
-  logic        count_en;
+  logic        count_run;
   logic        count_clear;
   logic        core_reset;
   logic        count_req;
@@ -463,7 +463,7 @@ module isq_top
     .ahb_resp     (ahb_resp),
     .core_reset   (core_reset),
     .early_en     (ctrl_early_en),
-    .count_en     (ctrl_count_en),
+    .count_run    (ctrl_count_run),
     .count_clear  (ctrl_count_clear),
     .count_req    (count_req),
     .count_select (count_select),
@@ -483,11 +483,11 @@ module isq_top
 
   isq_sync #(
     .RESET_VALUE (1'b0)
-  ) u_count_en_sync (
+  ) u_count_run_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (ctrl_count_en),
-    .q     (count_en)
+    .d     (ctrl_count_run),
+    .q     (count_run)
   );
 
   isq_sync #(
@@ -511,7 +511,7 @@ module isq_top
   isq_counters u_counters (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .count_en     (count_en),
+    .count_run    (count_run),
     .count_clear  (count_clear),
     .disp_valid   (lane_valid),
     .iss_valid    (iss_valid),

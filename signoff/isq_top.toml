@@ -46,8 +46,13 @@ reason = "asynchronous core reset pin, taken through the reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ctrl_early_en", "ctrl_count_en", "ctrl_count_clear"]
-reason = "CTRL levels from isq_csr, each into a two-stage synchronizer on clk"
+from   = ["ctrl_early_en"]
+reason = "EARLY_EN level from isq_csr into a two-stage synchronizer on clk, read alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctrl_count_run", "ctrl_count_clear"]
+reason = "counter run level (COUNT_EN and not COUNT_CLEAR, registered on hclk) and COUNT_CLEAR, each into a two-stage synchronizer on clk; the counters clear on the one and add on the other, so the synchronizers resolving a cycle apart can delay a count but never add one"
 
 [[crossing]]
 scheme = "synchroniser"
