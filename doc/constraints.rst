@@ -188,7 +188,7 @@ Exception                                    Paths               Reason
 ``set_false_path -hold``                     from ``rst_n``      no hold relation to ``clk``
 ``set_max_delay 1176 -ignore_clock_latency`` ``clk`` to ``hclk`` acknowledge, reset state and held counter
 ``set_false_path -hold``                     ``clk`` to ``hclk`` asynchronous clocks
-``set_max_delay 1176 -ignore_clock_latency`` ``hclk`` to ``clk`` CTRL levels and the counter request
+``set_max_delay 1176 -ignore_clock_latency`` ``hclk`` to ``clk`` CTRL levels, run level and request
 ``set_false_path -hold``                     ``hclk`` to ``clk`` asynchronous clocks
 ``set_false_path -to`` (func only)           slices' ``scan_in`` scan inputs unused while ``scan_en`` is 0
 ``set_false_path -rise_from``                ``hresetn`` to      the release moves no output

@@ -50,7 +50,7 @@ No.  Failing case                                 Severity   Fix                
      reserved, so an older single-cycle op                   order and is never held back by the lane.
      starved.
 10   After a core reset alone the core ran on     moderate   Every control for the core is a single-bit level     ``test=ctrl``
-     defaults that AHB-Lite did not read back.               through a two-stage synchronizer.
+     defaults that AHB-Lite did not read back.               through a two-stage synchronizer (see finding 18).
 11   The unit estimates gave 18,000 cells per     serious    The outline is drawn for 24 entries and corrected    first synthesis count and the placed
      slice, and the outline missed 52%                       from the first synthesis, never padded or cut.       utilization check (runs/)
      utilization.
@@ -73,6 +73,17 @@ No.  Failing case                                 Severity   Fix                
      of the 1250 ps output budget, and a 600 ps              more, and the assertion may be asynchronous.         at every release, and the ``[[fault]]``
      input delay was a budget that the                                                                            of the top's sign-off configuration
      specification does not give.
+17   Single-cycle ops A to F, each reading the    serious    Grandparent tags are matched in flight against the   ``test=chain`` (one op per cycle over six
+     one before and sent one per cycle, issued               lanes of cycles *u-1* to *u+2*, as parent tags are,  slices and within one slice), and the
+     C two cycles after B, because A broadcast               and *T* is the cycle of the later sighting.          predictor in every run
+     while C was in flight and C never saw its
+     grandparent.
+18   After ``CTRL`` went from 0x7 to 0x1, or a    moderate   The counters add on a run level, COUNT_EN and not    crossing bench (``make crossing-bench``),
+     fabric reset returned it to 0x1, the                    COUNT_CLEAR registered on ``hclk``, that crosses     ``test=counters``
+     counters could count one or two cycles,                 beside COUNT_CLEAR. The counters clear on the one
+     because COUNT_EN and COUNT_CLEAR crossed                and add on the other.
+     in separate synchronizers and a first
+     stage can resolve a cycle late.
 ==== ============================================ ========== ==================================================== ==========================================
 
 2 Notes

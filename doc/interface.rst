@@ -193,7 +193,8 @@ Edge  Stage                        Work
 ===== ============================ ================================================
 u+1   dispatch register (top)      capture op
 u+2   steering register (top)      pick the op for its slice, in-flight wakeup
-u+3   entry (slice)                allocate an entry, write the op
+u+3   entry (slice)                allocate an entry, write the op, in-flight
+                                   grandparent match
 c+1   select register (slice)      the op wins select in cycle *c*, *c* ≥ u+3
 c+2   issue register (top)         ``iss_valid`` and ``iss_op`` in cycle *c+2*
 ===== ============================ ================================================
@@ -262,16 +263,20 @@ A parent match is a lane with ``valid=1`` and the parent's tag. A parent match
 in cycle *t* makes that source ready from cycle *t+1*. A ready source stays
 ready until the entry is freed.
 
-Between rename's ``src_rdy`` and the entry, the op's parent tags are matched
-in flight against every lane with ``valid=1`` of cycles *u-1*, *u*, *u+1* and
-*u+2*, so that no broadcast is missed. Grandparent tags are not matched in
-flight.
+Between rename's ``src_rdy`` and the entry, the op's parent and grandparent
+tags are matched in flight against every lane with ``valid=1`` of cycles
+*u-1*, *u*, *u+1* and *u+2*, so that no broadcast is missed. The top folds the
+parent matches into ``src_rdy`` (section 3.2). The slice matches the
+grandparent tags at its write ports, against the lanes of the write cycle and
+of the three cycles before it.
 
-A grandparent is seen when a lane with ``valid=1`` carries its tag while the
-entry is valid. Let the later of a source's two grandparents be seen in cycle
-*T* (both may be seen in the same cycle). The source is then speculatively
-ready in cycles *T+1* and *T+2*, when ``cfg_early_en`` is 1 and the source is
-not already ready. A source is never speculatively ready at any other time.
+A grandparent is seen when a lane with ``valid=1`` carries its tag in one of
+those cycles or while the entry is valid. Let the later of a source's two
+grandparents be seen in cycle *T* (both may be seen in the same cycle). The
+source is then speculatively ready in cycles *T+1* and *T+2*, when
+``cfg_early_en`` is 1 and the source is not already ready. A source is never
+speculatively ready at any other time. A window that ends before cycle *u+3*,
+the first in which the entry is valid, has no effect.
 
 5.5 Select, confirm and squash
 ------------------------------
@@ -375,9 +380,12 @@ Address   Name            Type   Reset        Function
 Bits of ``CTRL`` above bit 2 read as zero. EARLY_EN drives ``cfg_early_en`` of
 every slice. While COUNT_EN is 1 and COUNT_CLEAR is 0, each of the six counters
 (addresses 0x010 to 0x024) adds its event count in every core cycle, wrapping
-at 2^32. While COUNT_CLEAR is 1 every counter is held at zero. ``CTRL`` bits
-reach the core through two-stage synchronizers, so the core follows a write
-within three core cycles of the end of its data phase.
+at 2^32. While COUNT_CLEAR is 1 every counter is held at zero. EARLY_EN,
+COUNT_CLEAR and a run level (COUNT_EN and not COUNT_CLEAR, registered on
+``hclk``) reach the core through two-stage synchronizers, so the core follows
+a write within three core cycles of the end of its data phase. The counters
+add only on the run level, so no core cycle counts unless ``CTRL`` held
+COUNT_EN at 1 and COUNT_CLEAR at 0.
 
 CORE_RESET is the core's reset state seen through a synchronizer on
 ``hclk``. Writes to read-only registers are ignored and respond OKAY.

@@ -58,7 +58,8 @@ Module             Level   Function                                             
 ``isq_entry``      slice   one entry: state, 48 comparators, ready and early      740 each
 ``isq_age``        slice   age matrix and oldest-requesting grant                 900
 ``isq_select``     slice   select register, confirm and squash, lane cycles       1,800
-``isq_alloc``      slice   free-entry pickers, write-port wakeup, credits owed    400
+``isq_alloc``      slice   free-entry pickers, bus history, write-port wakeup,    400
+                           credits owed
 ``isq_slice``      slice   tile top                                               --
 ``isq_dispatch``   top     dispatch register, bus history, in-flight wakeup       3,900
 ``isq_steer``      top     per-slice pick, write register, in-flight wakeup       8 x 900
@@ -90,8 +91,8 @@ comparators per slice at 20 entries and 1,152 at 24. A parent match readies a
 source by the next edge. The path from a select register through the top to
 the ready flip-flops of all slices is the design's critical path (section 8).
 
-A source whose grandparents have all been broadcast is speculatively ready
-for two cycles. A select that relied on it is confirmed only when the parent
+A source is speculatively ready for the two cycles after the later of its
+grandparents is first seen on the bus, in flight or in its entry. A select that relied on it is confirmed only when the parent
 broadcast a single-cycle result in the select cycle, and is squashed
 otherwise. A squashed select issues nothing and keeps its entry. The exact
 rules, including the flags of each lane, are in the Durgan-ISQ Interface
@@ -105,7 +106,12 @@ the next free cycle, which is at most three cycles after the select.
 Between rename and the entry, the op's parent tags are matched against two
 registered copies of the bus at the dispatch register, against the live bus
 at each column's steering register, and against the live bus at the slice's
-write ports, so that no broadcast is missed in flight.
+write ports, so that no broadcast is missed in flight. The write-port op has
+no field for grandparents seen on the way, so its grandparent tags are matched
+at the slice's write ports, against the live bus and the slice's own copies
+of the three buses before it. The entry then starts with those grandparents
+seen and, when the later sighting was in the write cycle or the cycle before,
+inside its speculative window.
 
 4 Clocks, Resets and Crossings
 ==============================
@@ -117,7 +123,8 @@ crossing goes through ``isq_sync``, as listed below.
 Signal                  From         To        Scheme
 ======================= ============ ========= ===============================================
 EARLY_EN                ``hclk``     ``clk``   level, two-stage synchronizer
-COUNT_EN, COUNT_CLEAR   ``hclk``     ``clk``   level, two-stage synchronizer
+COUNT_CLEAR             ``hclk``     ``clk``   level, two-stage synchronizer
+counter run level       ``hclk``     ``clk``   level, two-stage synchronizer
 counter index           ``hclk``     ``clk``   held stable while the request is high
 request                 ``hclk``     ``clk``   four-phase handshake, two-stage synchronizer
 acknowledge             ``clk``      ``hclk``  four-phase handshake, two-stage synchronizer
@@ -132,6 +139,12 @@ deasserted synchronously to ``hclk`` and is the synchronous reset of
 ``isq_csr`` directly, so that a transfer is accepted in the first cycle after
 its release. ASAP7 scan flip-flops have no asynchronous reset, so every reset
 is synchronous. Only control state is reset.
+
+The counters clear on COUNT_CLEAR and add on the run level (COUNT_EN and not
+COUNT_CLEAR), which ``isq_csr`` registers on ``hclk``. The two synchronizers
+can resolve a cycle apart, but a run level of 1 only ever comes from a
+``CTRL`` value that counts, so the skew can delay a count and never add one.
+Every other signal in the table is read alone or held stable while it is read.
 
 5 Test
 ======
