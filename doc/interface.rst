@@ -25,7 +25,8 @@ their clock. Bit fields are little-endian, and lane *k* of a bus occupies bits
 *k·w+w-1* to *k·w*.
 
 The core clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk``
-at 400 MHz (2.5 ns). The two clocks are asynchronous.
+at 400 MHz (2.5 ns). The two clocks are asynchronous. ``clk`` must run faster
+than ``hclk``.
 
 2 Ports
 =======
@@ -160,8 +161,8 @@ traffic that keeps them.
    from cycle *t+1*. Every op sent to slice *s* spends one credit.
 2. At most two ops go to one slice in a cycle, and at most *k+2* ops to one
    slice in any *k* consecutive cycles.
-3. Lower lanes are older. An op may name, as a source, the ``dest`` of an op in
-   a lower lane of the same cycle.
+3. Lower lanes are older. Any subset of the six lanes may be valid. An op may
+   name, as a source, the ``dest`` of an op in a lower lane of the same cycle.
 4. The ``src_rdy`` bit of source *n* of an op presented in cycle *u* is 1
    when the source's tag was shown on ``wake_tag`` in cycle *u-1* or earlier,
    or when no op in the block produces it. Otherwise it is 0, and the source
@@ -177,8 +178,11 @@ traffic that keeps them.
    the value of the parent tag. It does so when the parent is multi-cycle, has
    been sent with both of its own sources available, or is itself available.
    When only one grandparent is still outstanding, rename repeats that tag in
-   both fields. Grandparent tags affect only when an op issues, never whether
-   the issue is correct.
+   both fields. A grandparent is outstanding while its tag has not been shown
+   on ``wake_tag`` in cycle *u-1* or earlier. When neither grandparent of a
+   source is outstanding, rename gives the parent tag in both fields.
+   Grandparent tags affect only when an op issues, never whether the issue is
+   correct.
 
 5 Operation
 ===========
@@ -272,10 +276,12 @@ of the three cycles before it.
 
 A grandparent is seen when a lane with ``valid=1`` carries its tag in one of
 those cycles or while the entry is valid. Let the later of a source's two
-grandparents be seen in cycle *T* (both may be seen in the same cycle). The
-source is then speculatively ready in cycles *T+1* and *T+2*, when
-``cfg_early_en`` is 1 and the source is not already ready. A source is never
-speculatively ready at any other time. A window that ends before cycle *u+3*,
+grandparents be seen in cycle *T* (both may be seen in the same cycle). *T* is
+the first cycle in which both have been seen. A later sighting of either tag,
+after a reuse that rule 5 allows, opens no new window. The source is then
+speculatively ready in cycles *T+1* and *T+2*, when ``cfg_early_en`` is 1 and
+the source is not already ready. A source is never speculatively ready at any
+other time. A window that ends before cycle *u+3*,
 the first in which the entry is valid, has no effect.
 
 5.5 Select, confirm and squash
@@ -297,8 +303,9 @@ in its confirm cycle *c+1*. A squashed select of latency 3 or 4 releases its
 lane cycle. A squashed select wakes and confirms nobody.
 
 A chain of dependent single-cycle ops issues one op per cycle after its head,
-provided that each link's grandparent tags were set by rule 6. At most one
-select is squashed at the head of such a chain.
+provided that each link's grandparent tags were set by rule 6 and that no
+broadcast of the chain is moved (section 5.3). At most one select is squashed
+at the head of such a chain.
 
 With ``cfg_early_en`` at 0 no source is speculatively ready, and a consumer of
 a single-cycle op issues two cycles after it.
@@ -316,8 +323,9 @@ The following follow from sections 5.1 to 5.5 and hold at the ports.
   ``src_rdy`` at 1 or had its producer's tag shown on ``wake_tag`` in cycle
   *i-2* or earlier, is still waiting to issue after cycle *i*.
 - Latency. Under rule 2, an op presented with both sources available issues
-  in cycle *u+5* to *u+7* when the older ops of its slice were also presented
-  with their sources available.
+  in cycle *u+5* to *u+7* when every op that its slice selected in the
+  unbroken run of select cycles up to the op's own select was presented with
+  its sources available.
 - Throughput. Each slice issues at most one op per cycle, and all ops
   dispatched are issued exactly once.
 
@@ -325,9 +333,11 @@ The following follow from sections 5.1 to 5.5 and hold at the ports.
 -----------
 
 After its reset each slice owes ENTRIES credits. It owes one more for every
-confirmed select. In every cycle in which it owes at least one credit and is
-not in reset, it returns one on ``credit``, and ``cred_return[s]`` shows it one
-cycle later. A slice with ENTRIES entries can therefore never be sent more ops
+confirmed select from the cycle after its confirm cycle, so the credit of a
+select confirmed in cycle *c+1* is on ``credit`` in cycle *c+2* and on
+``cred_return`` in cycle *c+3* at the earliest. In every cycle in which it owes
+at least one credit and is not in reset, it returns one on ``credit``, and
+``cred_return[s]`` shows it one cycle later. A slice with ENTRIES entries can therefore never be sent more ops
 than it has free entries.
 
 5.8 Two ops for one slice
@@ -368,7 +378,8 @@ Address   Name            Type   Reset        Function
 ========= =============== ====== ============ ===========================================
 0x000     ``ID``          RO     0x4953_5101  block identifier
 0x004     ``CTRL``        RW     0x0000_0001  bit 0 EARLY_EN, bit 1 COUNT_EN, bit 2 COUNT_CLEAR
-0x008     ``STATUS``      RO     --           bit 0 CORE_RESET, bits 15:8 ENTRIES
+0x008     ``STATUS``      RO     --           bit 0 CORE_RESET, bits 15:8 ENTRIES, other
+                                                bits read as zero
 0x010     ``CYCLES``      RO     0            core cycles counted
 0x014     ``DISPATCHED``  RO     0            ops captured by the dispatch register
 0x018     ``ISSUED``      RO     0            ops issued
@@ -387,8 +398,9 @@ a write within three core cycles of the end of its data phase. The counters
 add only on the run level, so no core cycle counts unless ``CTRL`` held
 COUNT_EN at 1 and COUNT_CLEAR at 0.
 
-CORE_RESET is the core's reset state seen through a synchronizer on
-``hclk``. Writes to read-only registers are ignored and respond OKAY.
+CORE_RESET is the core's reset state seen through a synchronizer on ``hclk``
+that ``hresetn`` does not reset, so it is valid in the first cycle after a
+fabric reset. Writes to read-only registers are ignored and respond OKAY.
 
 6.3 Counter reads
 -----------------
@@ -472,4 +484,7 @@ slice *s*, chains 64 to 72 in the top on ``clk``, and chain 73 in the top on
 the entry's write enable and whose test enable is ``scan_en``, so that the
 functional enable is tested in capture. With ``test_mode`` at 1 the reset
 synchronizer and each slice's reset register are bypassed, so that ``rst_n``
-controls the core reset directly.
+controls the core reset directly. With ``test_mode`` at 1, every core register
+is reset at each ``clk`` edge that samples ``rst_n`` at 0 and runs from edge
+*r*, the first that samples it at 1. The first ``cred_return`` is in cycle
+*r*.
