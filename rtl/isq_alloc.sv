@@ -80,69 +80,60 @@ module isq_alloc
   end
 
   // ---------------------------------------------------------------------------
-  // Bus history
+  // Lanes of the previous cycle
   // ---------------------------------------------------------------------------
 
-  // Lanes of the three cycles before the write cycle, for the in-flight
-  // grandparent match. The write-port op carries no seen state, because the
-  // top matches only its parent tags on the way.
-  localparam int HISTORY = 3;
-
-  logic [HISTORY-1:0][SLICES-1:0]            history_valid;
-  logic [HISTORY-1:0][SLICES-1:0][TAG_W-1:0] history_tag;
+  logic [SLICES-1:0]            previous_valid;
+  logic [SLICES-1:0][TAG_W-1:0] previous_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_valid <= '0;
+      previous_valid <= '0;
     end else begin
-      history_valid <= {history_valid[HISTORY-2:0], bc_in_valid};
+      previous_valid <= bc_in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    history_tag <= {history_tag[HISTORY-2:0], bc_in_tag};
+    previous_tag <= bc_in_tag;
   end
 
   // ---------------------------------------------------------------------------
   // Write-port grandparent match
   // ---------------------------------------------------------------------------
 
-  // Sightings are split into the cycles of the presentation and before
-  // (history 2 and 1), the cycle after it (history 0) and the write cycle, so
-  // that the entry starts in the right cycle of its speculative window.
-  function automatic logic lanes_match(logic [SLICES-1:0] lane_valid,
-                                       logic [SLICES-1:0][TAG_W-1:0] lane_tag,
-                                       logic [TAG_W-1:0] tag);
-    logic hit;
-    hit = 1'b0;
-    for (int lane = 0; lane < SLICES; lane++) begin
-      hit = hit | (lane_valid[lane] & (lane_tag[lane] == tag));
-    end
-    return hit;
-  endfunction
-
+  // The dispatch register has already matched the lanes of the presentation
+  // cycle and the one before it, and the steering register passes the op on
+  // without a grandparent match. The lanes of the cycle before the write
+  // cycle and of the write cycle itself are matched here, so that the entry
+  // starts in the right cycle of its speculative window.
   for (genvar port = 0; port < 2; port++) begin : g_grand_port
     for (genvar n = 0; n < 2; n++) begin : g_grand_source
-      logic a_early;
-      logic b_early;
-      logic a_before;
-      logic b_before;
-      logic a_now;
-      logic b_now;
+      logic [SLICES-1:0] a_previous;
+      logic [SLICES-1:0] b_previous;
+      logic [SLICES-1:0] a_live;
+      logic [SLICES-1:0] b_live;
+      logic              a_before;
+      logic              b_before;
+      logic              a_now;
+      logic              b_now;
 
-      assign a_early  = lanes_match(history_valid[2], history_tag[2], wr_grand_a[port][n])
-                      | lanes_match(history_valid[1], history_tag[1], wr_grand_a[port][n]);
-      assign b_early  = lanes_match(history_valid[2], history_tag[2], wr_grand_b[port][n])
-                      | lanes_match(history_valid[1], history_tag[1], wr_grand_b[port][n]);
-      assign a_before = a_early | lanes_match(history_valid[0], history_tag[0], wr_grand_a[port][n]);
-      assign b_before = b_early | lanes_match(history_valid[0], history_tag[0], wr_grand_b[port][n]);
-      assign a_now    = a_before | lanes_match(bc_in_valid, bc_in_tag, wr_grand_a[port][n]);
-      assign b_now    = b_before | lanes_match(bc_in_valid, bc_in_tag, wr_grand_b[port][n]);
+      for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
+        assign a_previous[lane] = previous_valid[lane] & (wr_grand_a[port][n] == previous_tag[lane]);
+        assign b_previous[lane] = previous_valid[lane] & (wr_grand_b[port][n] == previous_tag[lane]);
+        assign a_live[lane]     = bc_in_valid[lane] & (wr_grand_a[port][n] == bc_in_tag[lane]);
+        assign b_live[lane]     = bc_in_valid[lane] & (wr_grand_b[port][n] == bc_in_tag[lane]);
+      end
+
+      assign a_before = |a_previous;
+      assign b_before = |b_previous;
+      assign a_now    = a_before | (|a_live);
+      assign b_now    = b_before | (|b_live);
 
       assign write_seen_a[port][n]       = a_now;
       assign write_seen_b[port][n]       = b_now;
       assign write_early_first[port][n]  = a_now & b_now & ~(a_before & b_before);
-      assign write_early_second[port][n] = a_before & b_before & ~(a_early & b_early);
+      assign write_early_second[port][n] = a_before & b_before;
     end
   end
 
