@@ -129,7 +129,9 @@ Bits      Field          Meaning
 
 Each lane of ``wr_op`` is the dispatch op without ``port``: bits 79:0 as in
 the dispatch op, ``lat`` in 81:80, ``src_rdy`` in 83:82 and ``dest_vld`` in
-bit 84. Its ``src_rdy`` includes the in-flight wakeup of section 5.4.
+bit 84. Its ``src_rdy`` includes the in-flight wakeup of section 5.4. Its
+grandparent fields follow rule 6 applied again with the lanes of cycles *u-1*
+and *u*, in which a grandparent seen is no longer outstanding.
 
 3.3 Issue op
 ------------
@@ -197,8 +199,7 @@ Edge  Stage                        Work
 ===== ============================ ================================================
 u+1   dispatch register (top)      capture op
 u+2   steering register (top)      pick the op for its slice, in-flight wakeup
-u+3   entry (slice)                allocate an entry, write the op, in-flight
-                                   grandparent match
+u+3   entry (slice)                allocate an entry, write the op
 c+1   select register (slice)      the op wins select in cycle *c*, *c* ≥ u+3
 c+2   issue register (top)         ``iss_valid`` and ``iss_op`` in cycle *c+2*
 ===== ============================ ================================================
@@ -270,9 +271,10 @@ ready until the entry is freed.
 Between rename's ``src_rdy`` and the entry, the op's parent and grandparent
 tags are matched in flight against every lane with ``valid=1`` of cycles
 *u-1*, *u*, *u+1* and *u+2*, so that no broadcast is missed. The top folds the
-parent matches into ``src_rdy`` (section 3.2). The slice matches the
-grandparent tags at its write ports, against the lanes of the write cycle and
-of the three cycles before it.
+parent matches into ``src_rdy`` and the grandparent matches of cycles *u-1*
+and *u* into the grandparent fields (section 3.2). The slice matches the
+grandparent tags of the write-port op against the lanes of cycles *u+1* and
+*u+2*.
 
 A grandparent is seen when a lane with ``valid=1`` carries its tag in one of
 those cycles or while the entry is valid. Let the later of a source's two

@@ -106,12 +106,12 @@ the next free cycle, which is at most three cycles after the select.
 Between rename and the entry, the op's parent tags are matched against two
 registered copies of the bus at the dispatch register, against the live bus
 at each column's steering register, and against the live bus at the slice's
-write ports, so that no broadcast is missed in flight. The write-port op has
-no field for grandparents seen on the way, so its grandparent tags are matched
-at the slice's write ports, against the live bus and the slice's own copies
-of the three buses before it. The entry then starts with those grandparents
-seen and, when the later sighting was in the write cycle or the cycle before,
-inside its speculative window.
+write ports, so that no broadcast is missed in flight. The grandparent tags
+are matched against the same two copies at the dispatch register, which
+applies rule 6 again with them, and at the slice's write ports against the
+live bus and the slice's own copy of the bus before it. The entry then starts
+with those grandparents seen and, when the later sighting was in the write
+cycle or the cycle before, inside its speculative window.
 
 4 Clocks, Resets and Crossings
 ==============================
