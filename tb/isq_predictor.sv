@@ -145,6 +145,23 @@ module isq_predictor
         && (t == entries[index].both_seen[n] + 1 || t == entries[index].both_seen[n] + 2);
   endfunction
 
+  // In-flight match of an op presented in t-2, oldest lane cycle first. A
+  // window that closes before t+1 is harmless, because speculative() is only
+  // asked about cycles in which the entry is valid.
+  function automatic void in_flight_match(int index, longint t);
+    for (longint h = t - 3; h <= t; h++)
+      for (int n = 0; n < 2; n++) begin
+        if (on_bus(h, source_tag(entries[index].op, n), 1'b0))
+          entries[index].ready[n] = 1'b1;
+        if (on_bus(h, grand_a(entries[index].op, n), 1'b0))
+          entries[index].seen_a[n] = 1'b1;
+        if (on_bus(h, grand_b(entries[index].op, n), 1'b0))
+          entries[index].seen_b[n] = 1'b1;
+        if (entries[index].seen_a[n] && entries[index].seen_b[n] && entries[index].both_seen[n] == NEVER)
+          entries[index].both_seen[n] = h;
+      end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // One cycle of every slice
   // ---------------------------------------------------------------------------
@@ -237,8 +254,7 @@ module isq_predictor
         end
       end
 
-    // Confirmed entries leave; ops presented in t-2 are written, matched in
-    // flight against the lanes of cycles t-3 to t
+    // Confirmed entries leave; ops presented in t-2 are written
     for (int s = 0; s < SLICES; s++)
       if (confirmed[s] >= 0)
         foreach (queue[s][k])
@@ -249,10 +265,7 @@ module isq_predictor
     while (in_flight.size() != 0 && entries[in_flight[0]].dispatched + 3 == t + 1) begin
       int index;
       index = in_flight.pop_front();
-      for (int n = 0; n < 2; n++)
-        for (longint h = t - 3; h <= t; h++)
-          if (on_bus(h, source_tag(entries[index].op, n), 1'b0))
-            entries[index].ready[n] = 1'b1;
+      in_flight_match(index, t);
       queue[int'(entries[index].op[OP_PORT_LSB +: 3])].push_back(index);
     end
 
