@@ -19,7 +19,7 @@ cycle. model/gen_cases.py drives the model with a rename model and writes the
 directed traces of tests/cases/.
 """
 
-from dataclasses import dataclass, replace
+from dataclasses import dataclass
 from typing import NamedTuple
 
 # -----------------------------------------------------------------------------
@@ -158,22 +158,23 @@ def confirm_match(bus, tag):
 
 class Entry:
 
-    def __init__(self):
+    def __init__(self, op=None):
         self.valid = False
-        self.op = None
+        self.op = op
         self.age = 0
-        self.ready = [False, False]
+        self.ready = [bool(op and op.src_rdy[n]) for n in (0, 1)]
         self.seen = [[False, False], [False, False]]
         self.window = [0, 0]
 
-    def write(self, op, age, bus):
+    def write(self, flight, age, bus):
+        # An op keeps the matches and the window of its cycles in flight.
+        flight.watch(bus)
         self.valid = True
-        self.op = op
+        self.op = flight.op
         self.age = age
-        self.ready = [bool(op.src_rdy[n]) or parent_match(bus, op.src[n])
-                      for n in (0, 1)]
-        self.seen = [[False, False], [False, False]]
-        self.window = [0, 0]
+        self.ready = list(flight.ready)
+        self.seen = [list(pair) for pair in flight.seen]
+        self.window = list(flight.window)
 
     def speculative(self, n, early_en):
         return early_en and not self.ready[n] and self.window[n] > 0
@@ -322,11 +323,11 @@ class Slice:
         self.owner = owner
 
         # write ports, port 0 older
-        for op in writes:
-            if op is None:
+        for flight in writes:
+            if flight is None:
                 continue
             expect(free, f"slice {self.number}: write with no free entry")
-            self.entries[free.pop(0)].write(op, self.next_age, bus)
+            self.entries[free.pop(0)].write(flight, self.next_age, bus)
             self.next_age += 1
 
         self.owed += int(self.confirmed) - self.credit
@@ -450,11 +451,11 @@ class Top:
             ports = steer[op.port]
             expect(None in ports, f"more than two ops for slice {op.port}")
 
-            # in-flight wakeup against the bus of u-1, u and u+1
-            ready = tuple(int(op.src_rdy[n] or any(parent_match(lanes, op.src[n])
-                                                   for lanes in buses))
-                          for n in (0, 1))
-            ports[ports.index(None)] = replace(op, src_rdy=ready)
+            # in-flight wakeup against the bus of u-1, u and u+1, oldest first
+            flight = Entry(op)
+            for lanes in buses:
+                flight.watch(lanes)
+            ports[ports.index(None)] = flight
         return steer
 
     def step(self, rst_n, disp_valid, disp_op):
