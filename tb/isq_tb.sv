@@ -404,6 +404,8 @@ module isq_tb;
   // A chain of single-cycle ops, the head ready. The second link wakes through
   // its parent, and every later link wakes early and issues one cycle after
   // its parent. Without early wakeup every link follows two cycles later.
+  // Sent one link per cycle, the third link is still in flight when the head
+  // broadcasts, and must take its early window from that broadcast.
   task automatic chain(int slices [$], int per_cycle, bit early);
     int     ids [$];
     int     bundle [$];
@@ -431,15 +433,21 @@ module isq_tb;
   task automatic test_chain();
     int across [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1};
     int pair   [$] = '{2, 5, 2, 5, 2, 5, 2, 5, 2, 5};
+    int six    [$] = '{0, 1, 2, 3, 4, 5};
+    int single [$] = '{6, 6, 6, 6, 6, 6};
 
     // Early wakeup on
     chain(across, 6, 1'b1);
     chain(pair, 2, 1'b1);
+    chain(six, 1, 1'b1);
+    chain(single, 1, 1'b1);
 
     // Early wakeup off
     set_ctrl(0);
     chain(across, 6, 1'b0);
     chain(pair, 2, 1'b0);
+    chain(six, 1, 1'b0);
+    chain(single, 1, 1'b0);
 
     set_ctrl(EARLY_EN);
     chain(across, 6, 1'b1);
@@ -940,6 +948,26 @@ module isq_tb;
     read_reg(ADDR_CYCLES, again[0]);
     if (again[0] < value + 30)
       fail($sformatf("CYCLES went from %0d to %0d over 30 cycles", value, again[0]));
+
+    // Enable and clear dropped together, by a write and by a fabric reset.
+    // CTRL never holds COUNT_EN at 1 with COUNT_CLEAR at 0, so no counter may
+    // move.
+    set_ctrl(COUNT_EN | COUNT_CLEAR | EARLY_EN);
+    set_ctrl(EARLY_EN);
+    clocks(20);
+    read_counters(counts);
+    foreach (counts[k])
+      if (counts[k] != 0)
+        fail($sformatf("counter %03h reads %0d after CTRL went from 7 to 1", ADDR_CYCLES + 12'(4 * k), counts[k]));
+
+    set_ctrl(COUNT_EN | COUNT_CLEAR | EARLY_EN);
+    fabric_reset(4);
+    clocks(20);
+    read_counters(counts);
+    foreach (counts[k])
+      if (counts[k] != 0)
+        fail($sformatf("counter %03h reads %0d after a fabric reset with CTRL at 7", ADDR_CYCLES + 12'(4 * k),
+                       counts[k]));
 
     // CTRL width and the other registers
     write_reg(ADDR_CTRL, 32'hFFFF_FFF8 | EARLY_EN);
