@@ -12,7 +12,7 @@ PDK_ROOT     ?= /opt/pdk
 
 export THREADS FLOW_HOME PDK_ROOT
 
-.PHONY: all ci check check-function check-flow bench mutants coverage early-slice early-top clock-gates model-cases signoff clean
+.PHONY: all ci check check-function check-flow bench crossing-bench mutants coverage early-slice early-top clock-gates model-cases signoff clean
 
 all: slice-place top-place
 
@@ -60,6 +60,26 @@ model-cases:
 bench:
 	signoff run signoff/isq_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 	signoff run signoff/isq_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_slice
+
+# The counter enable crossing, with the first stage of CROSSING_SYNC one clk
+# edge late. The run fails on a failing line, on a missing PASS line, on a
+# crash and after two minutes.
+CROSSING_BUILD := $(BUILD)/crossing
+CROSSING_SYNC  ?= dut.u_count_run_sync
+RTL_FILES       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+crossing-bench:
+	@mkdir -p $(CROSSING_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --build-jobs 4 \
+	    -DCOUNT_ENABLE_SYNC=$(CROSSING_SYNC) --Mdir $(CROSSING_BUILD)/obj --top-module isq_crossing_tb -o crossing \
+	    scripts/icg_model.v $(RTL_FILES) tb/isq_tb_pkg.sv tb/isq_ahb_master.sv tb/isq_crossing_tb.sv \
+	    > $(CROSSING_BUILD)/build.log 2>&1 || { tail -20 $(CROSSING_BUILD)/build.log; exit 1; }
+	@timeout 120 $(CROSSING_BUILD)/obj/crossing > $(CROSSING_BUILD)/run.log 2>&1; rc=$$?; \
+	cat $(CROSSING_BUILD)/run.log; \
+	verdict=$$(grep '^CROSSING' $(CROSSING_BUILD)/run.log | tail -1); \
+	if [ $$rc -ne 0 ]; then echo "crossing-bench: the run exited with $$rc"; exit 1; fi; \
+	if grep -q '^CROSSING FAIL' $(CROSSING_BUILD)/run.log; then exit 1; fi; \
+	if [ "$$verdict" != "CROSSING PASS" ]; then echo "crossing-bench: no CROSSING PASS line"; exit 1; fi
 
 # The two levels run side by side, the slice on half the threads, since its
 # draw holds fewer long runs. Each writes a log of its own, shown once both end.
