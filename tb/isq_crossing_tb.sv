@@ -22,15 +22,15 @@ module isq_crossing_tb;
   // Clocks and resets
   // ===========================================================================
 
-  localparam real CLK_NS      = 1.176;
-  localparam real HCLK_NS     = 2.5;
-  localparam real HCLK_PHASE  = 0.8317;
-  localparam real DRIVE_NS    = 0.1;
-  localparam real WATCHDOG_NS = 20000.0;
-  localparam int  SETTLE      = 40;
+  localparam real    CLK_NS      = 1.176;
+  localparam real    HCLK_NS     = 2.5;
+  localparam real    HCLK_PHASE  = 0.8317;
+  localparam real    DRIVE_NS    = 0.1;
+  localparam real    WATCHDOG_NS = 20000.0;
+  localparam int     SETTLE      = 40;
   // Clock edges from the synchronizer's input to its output, with the first
   // stage one edge late.
-  localparam longint LATE_LAG = 3;
+  localparam longint LATE_LAG    = 3;
 
   logic clk     = 1'b0;
   logic hclk    = 1'b0;
@@ -121,22 +121,17 @@ module isq_crossing_tb;
   // late would. Its flop is forced rather than its input, because a force on
   // the input would also hold the net that drives it, whose true value forms
   // the late one.
-  logic   input_q = 1'b0;
-  logic   late_q  = 1'b0;
-  logic   forced  = 1'b0;
-  longint edge_count = 0;
+  logic input_q = 1'b0;
+  logic late_q  = 1'b0;
+  logic forced  = 1'b0;
 
   always @(posedge clk) begin
     input_q <= `COUNT_ENABLE_SYNC.d;
     late_q  <= input_q;
   end
 
-  task automatic make_first_stage_late();
-    force `COUNT_ENABLE_SYNC.stage1_q = late_q;
-    forced = 1'b1;
-  endtask
-
   // Lag check
+  longint edge_count  = 0;
   logic   input_seen  = 1'b0;
   logic   output_seen = 1'b0;
   longint input_edge  = 0;
@@ -234,7 +229,8 @@ module isq_crossing_tb;
     clocks(12);
     #(CLK_NS * 0.4) rst_n = 1'b1;
     clocks(SETTLE);
-    make_first_stage_late();
+    force `COUNT_ENABLE_SYNC.stage1_q = late_q;
+    forced = 1'b1;
 
     // The counters count through the late stage
     write_ctrl(COUNT_EN | EARLY_EN);

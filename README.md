@@ -150,6 +150,7 @@ result redoes nothing after it.
 | `make slice-final`, `make top-final` | each level routed, filled and streamed to `final.odb` and `final.gds`, with the slice's LEF and Liberty views |
 | `make signoff` | both levels to GDS from committed files, both `signoff` runs and every project check |
 | `make model-cases` | writes the reference model's directed traces into `tests/cases/` |
+| `make crossing-bench` | the counter enable crossing in `tb/isq_crossing_tb.sv`, with the first stage of the counters' run synchronizer one `clk` edge late; every counter must read zero after `CTRL` goes from 7 to 1 or a fabric reset |
 | `make shift-sim`, `make four-state`, `make top-check`, `make flat-timing`, `make combined-drop` | the project's own checks beside `signoff` (`make -j4 flat-timing` runs its four sessions side by side) |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with `manifest.csv`; fails on a missing or empty view |
 | `make handoff-sdc-check`, `make handoff-top-views-check` | the hand-off SDCs read alone, and the top's Liberty views against its routed netlist |
