@@ -24,8 +24,9 @@ module isq_alloc
   output logic [1:0][1:0]                write_ready,
   output logic [1:0][1:0]                write_seen_a,
   output logic [1:0][1:0]                write_seen_b,
-  output logic [1:0][1:0]                write_early_first,
   output logic [1:0][1:0]                write_early_second,
+  output logic [1:0][1:0]                late_seen_a,
+  output logic [1:0][1:0]                late_seen_b,
   output logic                           credit,
   output logic                           empty
 );
@@ -102,38 +103,38 @@ module isq_alloc
   // Write-port grandparent match
   // ---------------------------------------------------------------------------
 
-  // The dispatch register has already matched the lanes of the presentation
-  // cycle and the one before it, and the steering register passes the op on
-  // without a grandparent match. The lanes of the cycle before the write
-  // cycle and of the write cycle itself are matched here, so that the entry
-  // starts in the right cycle of its speculative window.
+  // The dispatch register has matched the lanes of the presentation cycle and
+  // the one before it. The lanes of the next cycle are matched here in the
+  // write cycle, and those of the write cycle itself in the cycle after it,
+  // against registered lanes and tags: a match against the live bus would
+  // fan out to every entry behind the slice's latest input.
+  logic [1:0][1:0][TAG_W-1:0] written_grand_a;
+  logic [1:0][1:0][TAG_W-1:0] written_grand_b;
+
+  always_ff @(posedge clk) begin
+    written_grand_a <= wr_grand_a;
+    written_grand_b <= wr_grand_b;
+  end
+
   for (genvar port = 0; port < 2; port++) begin : g_grand_port
     for (genvar n = 0; n < 2; n++) begin : g_grand_source
-      logic [SLICES-1:0] a_previous;
-      logic [SLICES-1:0] b_previous;
-      logic [SLICES-1:0] a_live;
-      logic [SLICES-1:0] b_live;
-      logic              a_before;
-      logic              b_before;
-      logic              a_now;
-      logic              b_now;
+      logic [SLICES-1:0] a_before;
+      logic [SLICES-1:0] b_before;
+      logic [SLICES-1:0] a_late;
+      logic [SLICES-1:0] b_late;
 
       for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
-        assign a_previous[lane] = previous_valid[lane] & (wr_grand_a[port][n] == previous_tag[lane]);
-        assign b_previous[lane] = previous_valid[lane] & (wr_grand_b[port][n] == previous_tag[lane]);
-        assign a_live[lane]     = bc_in_valid[lane] & (wr_grand_a[port][n] == bc_in_tag[lane]);
-        assign b_live[lane]     = bc_in_valid[lane] & (wr_grand_b[port][n] == bc_in_tag[lane]);
+        assign a_before[lane] = previous_valid[lane] & (wr_grand_a[port][n] == previous_tag[lane]);
+        assign b_before[lane] = previous_valid[lane] & (wr_grand_b[port][n] == previous_tag[lane]);
+        assign a_late[lane]   = previous_valid[lane] & (written_grand_a[port][n] == previous_tag[lane]);
+        assign b_late[lane]   = previous_valid[lane] & (written_grand_b[port][n] == previous_tag[lane]);
       end
 
-      assign a_before = |a_previous;
-      assign b_before = |b_previous;
-      assign a_now    = a_before | (|a_live);
-      assign b_now    = b_before | (|b_live);
-
-      assign write_seen_a[port][n]       = a_now;
-      assign write_seen_b[port][n]       = b_now;
-      assign write_early_first[port][n]  = a_now & b_now & ~(a_before & b_before);
-      assign write_early_second[port][n] = a_before & b_before;
+      assign write_seen_a[port][n]       = |a_before;
+      assign write_seen_b[port][n]       = |b_before;
+      assign write_early_second[port][n] = (|a_before) & (|b_before);
+      assign late_seen_a[port][n]        = |a_late;
+      assign late_seen_b[port][n]        = |b_late;
     end
   end
 

@@ -15,8 +15,9 @@ module isq_entry
   input  logic [1:0][WR_OP_W-1:0]        write_op,
   input  logic [1:0][1:0]                write_seen_a,
   input  logic [1:0][1:0]                write_seen_b,
-  input  logic [1:0][1:0]                write_early_first,
   input  logic [1:0][1:0]                write_early_second,
+  input  logic [1:0][1:0]                late_seen_a,
+  input  logic [1:0][1:0]                late_seen_b,
 
   input  logic [SLICES-1:0]              bc_in_valid,
   input  logic [SLICES-1:0]              bc_in_confirm,
@@ -53,6 +54,7 @@ module isq_entry
   logic                  payload_clk;
   logic [1:0][TAG_W-1:0] grand_a;
   logic [1:0][TAG_W-1:0] grand_b;
+  logic                  written_port;
 
   isq_clock_gate u_payload_gate (
     .clk         (clk),
@@ -62,16 +64,17 @@ module isq_entry
   );
 
   always_ff @(posedge payload_clk) begin
-    ctl        <= op[OP_CTL_LSB +: CTL_W];
-    dest       <= op[OP_DEST_LSB +: TAG_W];
-    dest_vld   <= op[WR_DEST_VLD_BIT];
-    source[0]  <= op[OP_SRC0_LSB +: TAG_W];
-    source[1]  <= op[OP_SRC1_LSB +: TAG_W];
-    grand_a[0] <= op[OP_GP0A_LSB +: TAG_W];
-    grand_b[0] <= op[OP_GP0B_LSB +: TAG_W];
-    grand_a[1] <= op[OP_GP1A_LSB +: TAG_W];
-    grand_b[1] <= op[OP_GP1B_LSB +: TAG_W];
-    lat        <= op[WR_LAT_LSB +: 2];
+    ctl          <= op[OP_CTL_LSB +: CTL_W];
+    dest         <= op[OP_DEST_LSB +: TAG_W];
+    dest_vld     <= op[WR_DEST_VLD_BIT];
+    source[0]    <= op[OP_SRC0_LSB +: TAG_W];
+    source[1]    <= op[OP_SRC1_LSB +: TAG_W];
+    grand_a[0]   <= op[OP_GP0A_LSB +: TAG_W];
+    grand_b[0]   <= op[OP_GP0B_LSB +: TAG_W];
+    grand_a[1]   <= op[OP_GP1A_LSB +: TAG_W];
+    grand_b[1]   <= op[OP_GP1B_LSB +: TAG_W];
+    lat          <= op[WR_LAT_LSB +: 2];
+    written_port <= port;
   end
 
   // ---------------------------------------------------------------------------
@@ -112,11 +115,21 @@ module isq_entry
   logic [1:0] source_ok;
   logic       confirm_ok_next;
   logic       confirmed;
+  logic       fresh;
+  logic [1:0] seen_a_now;
+  logic [1:0] seen_b_now;
+  logic [1:0] early_late;
+
+  // Sightings in the write cycle arrive in the first valid cycle, and open
+  // the window there when they complete the pair
+  assign seen_a_now = seen_a | ({2{fresh}} & late_seen_a[written_port]);
+  assign seen_b_now = seen_b | ({2{fresh}} & late_seen_b[written_port]);
+  assign early_late = {2{fresh}} & seen_a_now & seen_b_now & ~(seen_a & seen_b);
 
   // Early window opens in the cycle after the later grandparent is seen
-  assign both_seen = (seen_a | grand_a_match) & (seen_b | grand_b_match);
+  assign both_seen = (seen_a_now | grand_a_match) & (seen_b_now | grand_b_match);
 
-  assign early           = {2{cfg_early_en}} & ~ready & (early_first | early_second);
+  assign early           = {2{cfg_early_en}} & ~ready & (early_first | early_late | early_second);
   assign source_ok       = ready | early;
   assign confirm_ok_next = &(~early | confirm_match);
 
@@ -141,22 +154,25 @@ module isq_entry
       early_first  <= '0;
       early_second <= '0;
       confirm_ok   <= 1'b0;
+      fresh        <= 1'b0;
     end else if (write) begin
       valid        <= 1'b1;
       ready        <= op[WR_SRC_RDY_LSB +: 2];
       seen_a       <= write_seen_a[port];
       seen_b       <= write_seen_b[port];
-      early_first  <= write_early_first[port];
+      early_first  <= '0;
       early_second <= write_early_second[port];
       confirm_ok   <= 1'b0;
+      fresh        <= 1'b1;
     end else begin
       valid        <= valid & ~confirmed;
       ready        <= ready | parent_match;
-      seen_a       <= seen_a | grand_a_match;
-      seen_b       <= seen_b | grand_b_match;
-      early_first  <= both_seen & ~(seen_a & seen_b);
-      early_second <= early_first;
+      seen_a       <= seen_a_now | grand_a_match;
+      seen_b       <= seen_b_now | grand_b_match;
+      early_first  <= both_seen & ~(seen_a_now & seen_b_now);
+      early_second <= early_first | early_late;
       confirm_ok   <= confirm_ok_next;
+      fresh        <= 1'b0;
     end
   end
 

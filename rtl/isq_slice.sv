@@ -69,8 +69,9 @@ module isq_slice
   logic [1:0][1:0][TAG_W-1:0] port_grand_b;
   logic [1:0][1:0]           write_seen_a;
   logic [1:0][1:0]           write_seen_b;
-  logic [1:0][1:0]           write_early_first;
   logic [1:0][1:0]           write_early_second;
+  logic [1:0][1:0]           late_seen_a;
+  logic [1:0][1:0]           late_seen_b;
   logic [1:0][WR_OP_W-1:0]   write_op;
   logic [1:0][ENTRIES-1:0]   write_enable;
 
@@ -113,8 +114,9 @@ module isq_slice
     .write_ready        (write_ready),
     .write_seen_a       (write_seen_a),
     .write_seen_b       (write_seen_b),
-    .write_early_first  (write_early_first),
     .write_early_second (write_early_second),
+    .late_seen_a        (late_seen_a),
+    .late_seen_b        (late_seen_b),
     .credit             (credit),
     .empty              (empty)
   );
@@ -142,8 +144,9 @@ module isq_slice
       .write_op           (write_op),
       .write_seen_a       (write_seen_a),
       .write_seen_b       (write_seen_b),
-      .write_early_first  (write_early_first),
       .write_early_second (write_early_second),
+      .late_seen_a        (late_seen_a),
+      .late_seen_b        (late_seen_b),
       .bc_in_valid        (bc_in_valid),
       .bc_in_confirm      (lane_confirm),
       .bc_in_tag          (lane_tag),

@@ -280,7 +280,9 @@ proc swap_flavours {margin max_share max_passes} {
                 set name [$db_inst getName]
                 if {[dict exists $seen $name]} { continue }
                 dict set seen $name 1
-                if {[in_clock_tree $db_inst]} { continue }
+                # Input anchors are dont_touch, so that repair keeps them at
+                # their pins, and the database refuses to swap them.
+                if {[in_clock_tree $db_inst] || [$db_inst isDoNotTouch]} { continue }
                 set target [next_flavour [[$db_inst getMaster] getName] 1]
                 if {$target eq ""} { continue }
                 if {[string match *_SL $target]} {
