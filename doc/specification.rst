@@ -108,10 +108,12 @@ registered copies of the bus at the dispatch register, against the live bus
 at each column's steering register, and against the live bus at the slice's
 write ports, so that no broadcast is missed in flight. The grandparent tags
 are matched against the same two copies at the dispatch register, which
-applies rule 6 again with them, and at the slice's write ports against the
-live bus and the slice's own copy of the bus before it. The entry then starts
-with those grandparents seen and, when the later sighting was in the write
-cycle or the cycle before, inside its speculative window.
+applies rule 6 again with them. The slice matches them against its own
+registered copy of the bus, the bus of cycle *u+1* in the write cycle and
+that of *u+2* in the entry's first valid cycle, so that no grandparent
+compare loads the live bus. The entry then counts those grandparents as seen
+and, when the later sighting was in cycle *u+1* or *u+2*, is inside its
+speculative window in its first valid cycle.
 
 4 Clocks, Resets and Crossings
 ==============================
