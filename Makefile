@@ -173,7 +173,7 @@ signoff: signoff-slice signoff-top signoff-databases signoff-boundary
 # ------------------------------------------------------------------------------
 
 # The longest part of each half comes first, so that make -j starts it first.
-check-function: mutants coverage bench
+check-function: mutants coverage bench crossing-bench
 
 check-flow: slice-ci clock-gates early-slice early-top
 
