@@ -177,12 +177,21 @@ $(SLICE_BUILD)/5_4_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_s
 $(SLICE_BUILD)/5_4_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_4_eco.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,EXTRACT=$@,eco_extract_round)
 
-# The touch-up on the round's own extraction, with the functional SDC. The
-# DEF is written beside the database, for the stream.
-$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
+# The touch-up on the round's own extraction, with the functional SDC.
+$(SLICE_BUILD)/5_5_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_4_eco.spef \
-	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/final.def,eco_flavour)
+	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/5_5_touch.def,eco_flavour)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_flavour.log
+
+$(SLICE_BUILD)/5_5_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_5_touch.odb)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_5_touch.odb,EXTRACT=$@,eco_extract_touch)
+
+# The sign-off touch-up at SS alone, on the touch-up's extraction. The DEF is
+# written beside the database, for the stream.
+$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_5_touch.spef)
+	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_5_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_5_touch.spef \
+	    DEF=$(SLICE_BUILD)/final.def)
+	@grep -E "^eco" $(SLICE_BUILD)/eco_signoff.log
 
 $(SLICE_BUILD)/final.def: $(call src,$(SLICE_BUILD)/final.odb)
 
