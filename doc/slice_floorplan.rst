@@ -240,6 +240,18 @@ arrival that it picks when it is read. The round's settings are in
 ``flow/slice/eco_settings.tcl``. On a slice built from an empty folder the
 round ends 8.8 ps short at SS (``runs/clean_rebuild_pass.rst``).
 
+The round and the touch-up load SS and FF in one session, which can time a
+path at SS a few picoseconds better than a session of SS alone on the same
+wires, as sign-off times it (3.6 ps on one path of clean build J). A last
+touch-up (``flow/slice/eco_signoff.tcl``) therefore reads the touch-up's
+result and extraction at SS alone. It gives the driver of every pin over its
+slew limit its next faster flavour, swaps the cells of every path within
+3 ps of a setup miss, and slows the capture leaf of a path that has no faster
+flavour left, keeping a leaf swap only if the worst setup slack rises. The
+clock tree is found from the ``clk`` pin, so the broadcast trunks, which are
+typed CLOCK only for their layers, take part. Hold at FF is judged by the
+final reports and by sign-off.
+
 The top reads the routed slice through an abstract LEF and three Liberty
 views. The LEF has the signal pins on M3 and M5, the M7 straps as the supply
 pins, and an obstruction over the whole tile on each layer from M1 to M7, so
