@@ -186,14 +186,35 @@ $(SLICE_BUILD)/5_5_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco
 $(SLICE_BUILD)/5_5_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_5_touch.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_5_touch.odb,EXTRACT=$@,eco_extract_touch)
 
-# The sign-off touch-up at SS alone, on the touch-up's extraction. The DEF is
-# written beside the database, for the stream.
-$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_5_touch.spef)
-	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_5_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_5_touch.spef \
+# A second round and touch-up on the first ones' result. A net that the first
+# round routed again can leave a long wire that only a buffer mends: in clean
+# build J a BUFx16f driving 19 loads over 92 um gave 325.7 ps at FF after its
+# fastest flavour, against the kit's 320 ps.
+$(SLICE_BUILD)/5_6_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_5_touch.spef)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_5_touch.odb,SDC=$(SLICE_SDC_FLOW) SPEF=$(SLICE_BUILD)/5_5_touch.spef,eco_second)
+	@grep -E "^eco" $(SLICE_BUILD)/eco_second.log
+
+$(SLICE_BUILD)/5_6_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_6_eco.odb)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_6_eco.odb,EXTRACT=$@,eco_extract_second)
+
+$(SLICE_BUILD)/5_7_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_6_eco.spef)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_6_eco.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_6_eco.spef \
+	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/5_7_touch.def,eco_flavour_second)
+	@grep -E "^eco" $(SLICE_BUILD)/eco_flavour_second.log
+
+$(SLICE_BUILD)/5_7_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_7_touch.odb)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_7_touch.odb,EXTRACT=$@,eco_extract_touch_second)
+
+# The sign-off touch-up at SS alone, on the second touch-up's extraction. The
+# DEF is written beside the database, for the stream.
+$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_7_touch.spef)
+	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_7_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_7_touch.spef \
 	    DEF=$(SLICE_BUILD)/final.def)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_signoff.log
 
-$(SLICE_BUILD)/final.def: $(call src,$(SLICE_BUILD)/final.odb)
+# The DEF is written by the stage above; the empty recipe makes the stream
+# follow it.
+$(SLICE_BUILD)/final.def: $(call src,$(SLICE_BUILD)/final.odb) ;
 
 $(SLICE_BUILD)/final_%.rpt: $(call src,$(SLICE_FLOW)/report_final.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/final.odb)
 	$(call slice_stage,report_final,$(SLICE_BUILD)/final.odb,SDC=$(SLICE_SDC_FUNC) VIEW_CORNER=$* REPORT=$@ \
