@@ -205,10 +205,18 @@ $(SLICE_BUILD)/5_7_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco
 $(SLICE_BUILD)/5_7_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_7_touch.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_7_touch.odb,EXTRACT=$@,eco_extract_touch_second)
 
-# The sign-off touch-up at SS alone, on the second touch-up's extraction. The
-# DEF is written beside the database, for the stream.
-$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_7_touch.spef)
-	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_7_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_7_touch.spef \
+# Nets near the slew limit at their far loads are split by a buffer.
+$(SLICE_BUILD)/5_8_split.odb: $(call src,$(SLICE_FLOW)/eco_split.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_7_touch.spef)
+	$(call slice_stage,eco_split,$(SLICE_BUILD)/5_7_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_7_touch.spef)
+	@grep -E "^eco split|Number of violations" $(SLICE_BUILD)/eco_split.log | tail -4
+
+$(SLICE_BUILD)/5_8_split.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_8_split.odb)
+	$(call slice_stage,eco,$(SLICE_BUILD)/5_8_split.odb,EXTRACT=$@,eco_extract_split)
+
+# The sign-off touch-up at SS alone, on the split's extraction. The DEF is
+# written beside the database, for the stream.
+$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_8_split.spef)
+	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_8_split.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_8_split.spef \
 	    DEF=$(SLICE_BUILD)/final.def)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_signoff.log
 
