@@ -240,11 +240,22 @@ arrival that it picks when it is read. The round's settings are in
 ``flow/slice/eco_settings.tcl``. On a slice built from an empty folder the
 round ends 8.8 ps short at SS (``runs/clean_rebuild_pass.rst``).
 
+The round and its touch-up run twice, the second time on the first one's
+result and extraction, because a net that a round routes again can come out
+longer than its estimate. The round buffers a net by the slew at its driver,
+so a long net can still break the kit's limit at its far loads with its
+driver at the largest size. A split stage (``flow/slice/eco_split.tcl``)
+then gives every net with a load over 95% of the limit at SS or FF a
+``BUFx12f_ASAP7_75t_SL`` that takes the loads beyond the median distance
+from the driver, placed at their centroid, legalizes the new buffers alone
+and routes their nets and those of their neighbours again. In clean build J
+it split two nets of the write-port grandparent tags.
+
 The round and the touch-up load SS and FF in one session, which can time a
 path at SS a few picoseconds better than a session of SS alone on the same
 wires, as sign-off times it (3.6 ps on one path of clean build J). A last
-touch-up (``flow/slice/eco_signoff.tcl``) therefore reads the touch-up's
-result and extraction at SS alone. It gives the driver of every pin over its
+touch-up (``flow/slice/eco_signoff.tcl``) therefore reads the split's result
+and extraction at SS alone. It gives the driver of every pin over its
 slew limit its next faster flavour, swaps the cells of every path within
 3 ps of a setup miss, and slows the capture leaf of a path that has no faster
 flavour left, keeping a leaf swap only if the worst setup slack rises. The
