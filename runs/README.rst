@@ -133,6 +133,13 @@ slice record run 1.0.1      32db980 sign-off, record   +5.8     0        +7.1   
 top record run 1.0.1        32db980 sign-off, record   +17.3    n/a      +7.3      0        0   3,467      clean_build_i
 slice release run 1.0.1     32db980 sign-off, release  +5.8     0        +7.1      0        0   4,342      clean_build_i
 top release run 1.0.1       32db980 sign-off, release  +17.3    n/a      +7.3      0        0   3,467      clean_build_i
+slice synthesis, J          8448e61 synthesis          n/a      n/a      n/a       n/a      n/a 3,851      rtl_repairs
+slice round, J e188914      e188914 repair, before     -56.1    -4,782   +6.9      0        n/a n/a        rtl_repairs
+clean build J, slice rd 1   d4de672 repair, route      -4.1     -19.9    +10.1     0        0   n/a        clean_build_j
+slice sign-off J1           d4de672 sign-off           -2.9     -5.0     +6.0      0        0   n/a        clean_build_j
+clean build J, slice rd 2   0ac111f repair, route      -2.8     -6.1     +11.1     0        0   n/a        clean_build_j
+slice sign-off J4           d48e0de sign-off           +2.8     0        +9.0      0        0   4,838      clean_build_j
+clean build J, top GRT      d48e0de global route       -120.4   -46,675  n/a       0        n/a n/a        clean_build_j
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -325,3 +332,11 @@ Clean build I is one ``make signoff`` in a clone of 6d4f7ef, uninterrupted
 runs were made from the project's checkout with the bench of 32db980, which
 changes no stage of either level. The touch-up row gives its figures after
 repair, before its detailed routing.
+
+Clean build J lays out the RTL of d4de672, which mends design review
+findings 17 and 18 (``runs/rtl_repairs.rst``). It began as one ``make
+signoff`` in a clone of d4de672 and was continued in the same folder after
+each of 7f651b9, 0ac111f and d48e0de (``runs/clean_build_j.rst``). The first
+two rows are the layouts of the earlier forms of that RTL, stopped at
+placement and at the slice's repair round. Slice sign-off J1 failed on setup
+and slew, J4 on the record check alone. The top stopped at global route.

@@ -1,0 +1,113 @@
+..
+   ==========================================================================
+   clean_build_j.rst
+   Layout of the in-flight grandparent and run level repairs
+   ==========================================================================
+
+=============================================
+Clean Build J, Repaired RTL
+=============================================
+
+Clean build J is the layout of the RTL of d4de672 (``rtl_repairs.rst``). It
+began as one ``make -j2 signoff`` from an empty build folder, in a clone of
+d4de672 under ``env -i`` with its own ``HOME``, at 04:22. The slice failed
+its sign-off, and the stages added for it (7f651b9, 0ac111f, d48e0de) were
+run by ``make -j2 signoff`` again in the same folder after each commit, so
+that only the stages whose inputs changed were redone. The slice signs off.
+The top does not: at d48e0de its global route read -197.6 ps at SS before
+its repair and -120.4 ps after it, where clean build I read +6.7 ps, and the
+incremental route after that repair stopped the stage (GRT-0228).
+
+1 Slice Stages
+==============
+
+The slice's synthesis grew from 24,448 to 27,220 cells (3,335 to 3,695 um2)
+and from 2,660 to 2,844 flops. The stages read as follows, at SS on the flow
+SDC, the round and touch-ups in their own sessions.
+
+=================================== ===================================
+Stage                               Figure
+=================================== ===================================
+placement repair, final             -3.3 ps
+clock tree repair                   -12.6 ps, TNS -62.9 ps
+global route, after its repair      +1.7 ps, overflow 0
+detailed route                      0 violations
+round 1 before / flavours / routed  -25.2 / -5.5 / -4.1 ps
+touch-up 1                          +1.1 ps, 6 slew misses
+round 2 before / routed             +0.7 / -2.8 ps, 39 cells added
+touch-up 2                          +2.5 ps, 17 slew misses
+split                               2 nets, 22 of 42 loads moved
+sign-off touch-up, SS alone         +2.8 ps, no slew miss, no swap
+=================================== ===================================
+
+The slew misses of the touch-ups are counted against the round's 20%
+margin. Three slice sign-offs failed on the way. At d4de672 the slice
+failed on setup (-2.9 ps at ``g_entry[4].u_entry.early_first[0]``), which
+the two-corner touch-up had read at +1.1 ps, and on six pins of ``net9674``
+over the kit's 320 ps slew limit. At 7f651b9 the sign-off touch-up mended
+setup and the slew at SS but not at FF (325.7 ps), and the stream was the
+earlier one, so LVS failed as well. At 0ac111f the second round left two
+nets over the limit, ``net9870`` up to 362.7 ps. The split stage of d48e0de
+mended both.
+
+2 Slice Sign-off
+================
+
+Slice sign-off at d48e0de, from the clone, read::
+
+    SIGNOFF FAIL isq_slice (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Every check of the slice passed. The record check compares the figures with
+``runs/signoff.csv``, which holds those of release 1.0.1, and fails on the
+figures that the repairs moved:
+
+.. code-block:: text
+
+   fail cell_area_um2: 4838.3, recorded as 4342 (within 86.8)
+   fail power_mw: 13.916, recorded as 12.35 (within 0.247)
+   fail synth_cells: 27220, recorded as 24448 (within 489)
+   fail timed_endpoints: 11564, recorded as 10828 (within 217)
+   fail wire_length_um: 2.7389e+05, recorded as 2.4938e+05 (within 4.99e+03)
+
+No record run was made for this build. The figures are listed in the
+following table against slice sign-off 14 of clean build I.
+
+======================== ==================== ====================
+Figure                   Build I (6d4f7ef)    Build J (d48e0de)
+======================== ==================== ====================
+setup, SS                +5.833 ps            +2.822 ps
+hold, FF                 +7.078 ps            +8.950 ps
+storm power, TT          12.35 mW             13.92 mW
+drop, worse rail         0.46% (3.24 mV)      0.48% (3.34 mV)
+clock-pin slew, TT       54.8 ps              37.9 ps
+mutants, all / control   30 of 30, 18 of 20   28 of 30, 20 of 20
+cell area                4,342 um2            4,838 um2
+======================== ==================== ====================
+
+The storm run gives 6.0019 ops per cycle and a latency of 7 cycles, as
+before. ``scripts/check_floorplan.py`` run by hand on the routed slice fails
+on utilization: 0.570 net of the keep-out (4,877 of 8,554 um2) against 0.52
+within 0.04, with SLVT at 9,837 of 35,211 cells (27.9%), signal wires up to
+M6 and 8 chains of 355 or 356 flops. The check of ``make signoff`` and CI,
+on the placed slice, passes.
+
+3 Top
+=====
+
+The top's synthesis grew from 16,458 to 21,705 cells, most of it the
+grandparent compare of the dispatch register. Its stages up to detailed
+placement were made once, at d4de672. Each change of the slice's final views
+redid the top from its clock tree. At d48e0de the clock tree repair read
+-4.9 ps at SS and the global route, with 0 overflow and 27.6% of its
+resources used, -178.3 ps before its repair (the repair's own count gave
+-197.6 ps at ``bus_tag_d1[37]`` on its scan enable pin, 2,322 endpoints) and
+-120.4 ps after it, at ``u_csr.snapshot_q[6]``, again a scan enable pin.
+The incremental global route that follows the repair then stopped the stage
+at 08:45, and the make with it (exit 2)::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (285, 493) usage=65535 limit=3300
+
+The cause of the slack lost at global route and of the router's stop was
+not found. Neither the top's route, its repair round, its sign-off, flat
+timing, the combined drop, the shift and four-state simulations of the
+routed netlists nor the hand-off were run on the repaired RTL.

@@ -22,9 +22,19 @@ build. The release runs, made from the project's checkout on that build
 after the record runs, read `SIGNOFF PASS isq_slice: 28 passed` and
 `SIGNOFF PASS isq_top: 31 passed`, with the lock compared at both levels.
 
+Release 1.0.1 has two faults that the RTL of this commit mends (design
+review findings 17 and 18, `runs/rtl_repairs.rst`): a grandparent broadcast
+while its consumer was in flight was never seen, so a chain of single-cycle
+ops sent one per cycle lost a cycle at its third link, and COUNT_EN and
+COUNT_CLEAR crossed to `clk` in separate synchronizers, so the counters could
+count one or two cycles that `CTRL` never allowed. The repaired RTL is not
+released. Its layout, clean build J (`runs/clean_build_j.rst`), signs off the
+slice but not yet the top (section Status).
+
 ## Targets and results
 
-Each figure comes from clean build I (flow at 6d4f7ef) and names its run.
+The table gives release 1.0.1, whose RTL has the two faults above. Each
+figure comes from clean build I (flow at 6d4f7ef) and names its run.
 Sign-off figures are those of the release runs of release 1.0.1, which
 repeat the build's own sign-off runs (slice sign-off 14, top sign-off 16)
 to the figure, except the mutant draws, which gained the bench's cancel flag
@@ -64,11 +74,34 @@ tree, routing, repair round and stream of both levels (`flow/`), the
 integration notes (`doc/integration.rst`) and the hand-off target with its
 standalone SDCs and the top's LEF and Liberty views.
 
-The RTL is frozen at commit f0df61e (specification, section 11) and equals
-release 1.0's.
+The RTL is frozen at commit d4de672 (specification, section 11). It differs
+from release 1.0.1's by the repairs of design review findings 17 and 18.
+
+Open: the layout of the repaired RTL at the top level. In clean build J the
+slice passed every sign-off check but the record check, which compares with
+the figures of release 1.0.1 (setup +2.822 ps at SS, hold +8.950 ps at FF,
+13.92 mW, drop 0.48%, 28 of 30 and 20 of 20 mutants), while the top's global
+route read -120.4 ps at SS after its repair, against +6.7 ps in clean build
+I, on scan enable pins among others, and the incremental route after that
+repair stopped the stage with GRT-0228 (`runs/clean_build_j.rst`, section 3).
+No top sign-off, flat timing, combined drop or hand-off has been run on the
+repaired RTL, and no release run.
 
 Nothing is open in `signoff/pending`. Weaknesses noticed and left as they
 are:
+
+- the repaired slice is routed at 57.0% of the frozen outline net of its
+  keep-out (4,877 of 8,554 um2), above the floorplan rule of 0.52 within
+  0.04, which `scripts/check_floorplan.py` fails on the routed slice; the
+  check of `make signoff` and CI reads the placed slice and passes;
+- the slice's repair round and touch-up time SS and FF in one session,
+  which read one path 3.6 ps better at SS than sign-off does; the sign-off
+  touch-up (`flow/slice/eco_signoff.tcl`) times SS alone after them, and the
+  cause in the timer was not traced;
+- the counter crossing is tested by a bench of the project's own
+  (`make crossing-bench`), which holds the run synchronizer's first stage a
+  `clk` edge late from inside the design; the sign-off bench may not reach
+  inside and runs without delays, so it cannot show the fault;
 
 - the repair round and the touch-up route the whole top again from its
   guides, since keeping the untouched wires stopped clean build G with
@@ -132,9 +165,10 @@ from `signoff` counts as signed off.
 ## Use
 
 The test command is `make check`, which `.ci/run` calls. It runs
-`signoff --only lock,design,bench`, mutants and coverage beside the slice flow
-through placement with its floorplan and scan check, `signoff --early` on the
-placed slice and on the synthesized top, and the four-state check. On a clean
+`signoff --only lock,design,bench`, mutants, coverage and the crossing bench
+beside the slice flow through placement with its floorplan and scan check,
+`signoff --early` on the placed slice and on the synthesized top, and the
+four-state check. On a clean
 clone with an empty `HOME` it passed in 8.1 minutes on 15 cores (commit
 5b2b4e3, at nice 10).
 
