@@ -337,8 +337,9 @@ control output is unknown after reset.
 11 RTL Freeze
 =============
 
-The RTL is frozen at commit f0df61e, the last commit that changed ``rtl/``
-(ENTRIES set to 24). The first full pass through layout at both levels called
+The RTL is frozen at commit d4de672, the last commit that changed ``rtl/``.
+It differs from the first freeze (f0df61e, ENTRIES set to 24) by the repairs
+of design review findings 17 and 18 (``runs/rtl_repairs.rst``). The first full pass through layout at both levels called
 for no RTL change: its misses were worked in the layout, the constraints and
 the flow, and those left are listed in ``signoff/pending``. From the
 freeze on, a change to ``rtl/`` needs a reason from a report, a review or a
