@@ -57,6 +57,7 @@ module isq_rename
   bit live     [TAGS];
   int refs     [TAGS];
   int producer [TAGS];
+  int reserved [TAGS];
 
   int bundle_ids   [$];
   int bundle_sizes [$];
@@ -100,6 +101,25 @@ module isq_rename
     return next_id - 1;
   endfunction
 
+  // Directed cases name grandparent ops or a dest tag after creating an op
+  // and before queueing it.
+  function automatic void name_grandparents(int id, int source, int first, int second);
+    if (source == 0) begin
+      ops[id].request.grand0a = first;
+      ops[id].request.grand0b = second;
+    end else begin
+      ops[id].request.grand1a = first;
+      ops[id].request.grand1b = second;
+    end
+  endfunction
+
+  // An asked tag is kept from random dests and available sources until the
+  // op that asked for it is sent.
+  function automatic void ask_tag(int id, int tag);
+    ops[id].request.tag = tag;
+    reserved[tag]++;
+  endfunction
+
   // Ops of one bundle are presented together, in lane order, and bundles
   // queued back to back go out in consecutive cycles while credits last.
   function automatic void queue_bundle(int ids [$]);
@@ -139,6 +159,7 @@ module isq_rename
       live[t]     = 1'b0;
       refs[t]     = 0;
       producer[t] = NO_OP;
+      reserved[t] = 0;
     end
     recent.delete();
   endfunction
@@ -149,7 +170,7 @@ module isq_rename
     for (int k = 0; k < TAGS; k++) begin
       int tag;
       tag = (start + k) % TAGS;
-      if (!live[tag] && !pending[tag] && refs[tag] == 0)
+      if (!live[tag] && !pending[tag] && refs[tag] == 0 && reserved[tag] == 0)
         return tag;
     end
     return -1;
@@ -159,7 +180,7 @@ module isq_rename
     int tag;
     do
       tag = int'(random_below(rng, TAGS));
-    while (pending[tag] || tag == avoid);
+    while (pending[tag] || tag == avoid || reserved[tag] != 0);
     return TAG_W'(tag);
   endfunction
 
@@ -214,14 +235,28 @@ module isq_rename
 
   // Grandparent tags move only the cycle in which an op issues, so a directed
   // case may name any op sent with dest_vld, whatever rule 6 would give.
-  function automatic void named_grandparent(int id, output logic [TAG_W-1:0] first,
-                                            output logic [TAG_W-1:0] second);
+  function automatic void named_grandparent(int id, output logic [TAG_W-1:0] tag);
     if (!ops.exists(id) || !ops[id].sent || !ops[id].request.dest_vld) begin
       $display("BENCH FAIL: rename: op %0d is named as a grandparent but was not sent with dest_vld", id);
       $finish;
     end
-    first  = ops[id].dest;
-    second = ops[id].dest;
+    tag = ops[id].dest;
+  endfunction
+
+  function automatic void named_pair(int first, int second, inout logic [TAG_W-1:0] tag_a,
+                                     inout logic [TAG_W-1:0] tag_b);
+    if (first == NO_OP && second == NO_OP)
+      return;
+    named_grandparent(first, tag_a);
+    named_grandparent(second, tag_b);
+  endfunction
+
+  function automatic int asked_tag(int tag);
+    if (tag < 0 || tag >= TAGS || live[tag] || pending[tag] || refs[tag] != 0) begin
+      $display("BENCH FAIL: rename: a directed op asks for tag %02h, which rule 5 does not free", tag);
+      $finish;
+    end
+    return tag;
   endfunction
 
   function automatic void source_of(int parent, int dest,
@@ -247,7 +282,12 @@ module isq_rename
     bit          ready0;
     bit          ready1;
     op   = ops[id];
-    dest = allocate_tag();
+    if (op.request.tag == NO_TAG)
+      dest = allocate_tag();
+    else begin
+      reserved[op.request.tag]--;
+      dest = asked_tag(op.request.tag);
+    end
     if (dest < 0)
       return 1'b0;
     op.dest = TAG_W'(dest);
@@ -256,8 +296,8 @@ module isq_rename
     op.src_rdy = {ready1, ready0};
     grandparents(op.request.source0, op.src0, ready0, op.gp0a, op.gp0b);
     grandparents(op.request.source1, op.src1, ready1, op.gp1a, op.gp1b);
-    if (op.request.grandparent != NO_OP)
-      named_grandparent(op.request.grandparent, op.gp0a, op.gp0b);
+    named_pair(op.request.grand0a, op.request.grand0b, op.gp0a, op.gp0b);
+    named_pair(op.request.grand1a, op.request.grand1b, op.gp1a, op.gp1b);
     op.sent = 1'b1;
     ops[id] = op;
 
@@ -365,7 +405,11 @@ module isq_rename
       request.dest_vld    = random_below(rng, 100) < dest_vld_pct;
       request.source0     = generator == GEN_STORM ? NO_OP : pick_producer();
       request.source1     = generator == GEN_STORM ? NO_OP : pick_producer();
-      request.grandparent = NO_OP;
+      request.grand0a     = NO_OP;
+      request.grand0b     = NO_OP;
+      request.grand1a     = NO_OP;
+      request.grand1b     = NO_OP;
+      request.tag         = NO_TAG;
       id = add_op(request);
       if (!fill_lane(id, lane))
         break;

@@ -364,16 +364,26 @@ module isq_tb;
   // Directed traffic
   // ===========================================================================
 
+  // grandparent names the op whose dest fills both grandparent fields of
+  // source 0 in place of rule 6
   function automatic int op(int slice, int latency, int source0 = NO_OP, int source1 = NO_OP,
                             bit dest_vld = 1'b1, int grandparent = NO_OP);
     op_request_t request;
-    request.slice       = slice;
-    request.latency     = latency;
-    request.dest_vld    = dest_vld;
-    request.source0     = source0;
-    request.source1     = source1;
-    request.grandparent = grandparent;
+    request.slice    = slice;
+    request.latency  = latency;
+    request.dest_vld = dest_vld;
+    request.source0  = source0;
+    request.source1  = source1;
+    request.grand0a  = grandparent;
+    request.grand0b  = grandparent;
+    request.grand1a  = NO_OP;
+    request.grand1b  = NO_OP;
+    request.tag      = NO_TAG;
     return u_rename.add_op(request);
+  endfunction
+
+  function automatic void grandparents(int id, int source, int first, int second);
+    u_rename.name_grandparents(id, source, first, second);
   endfunction
 
   function automatic void send(int ids [$]);
@@ -395,6 +405,108 @@ module isq_tb;
 
   function automatic void expect_wake(string what, int id, longint wanted);
     expect_cycle(what, "shown on wake_tag", u_scoreboard.wake_cycle(id), wanted);
+  endfunction
+
+  // ===========================================================================
+  // Planned traffic
+  // ===========================================================================
+
+  // A plan places every op in the cycle in which it is presented, counted
+  // from the plan's first bundle. Bundles are queued back to back, empty ones
+  // included, so the cycles hold as long as credits last. An op that leaves
+  // late no longer tests what its case was built for, so plan_check fails on
+  // it, as on a planned issue cycle that is missed.
+  localparam int NEVER_BACK = 1 << 30;
+
+  int    plan_ids [$];
+  int    plan_at [int];
+  int    plan_back [int];
+  int    plan_issue_ids [$];
+  int    plan_issue_at [$];
+  string plan_issue_what [$];
+
+  function automatic void plan_clear();
+    plan_ids.delete();
+    plan_at.delete();
+    plan_back.delete();
+    plan_issue_ids.delete();
+    plan_issue_at.delete();
+    plan_issue_what.delete();
+  endfunction
+
+  function automatic void plan(int at, int id);
+    plan_ids.push_back(id);
+    plan_at[id]   = at;
+    plan_back[id] = NEVER_BACK;
+  endfunction
+
+  // The credit of an op is usable again two cycles after its issue
+  function automatic void plan_issue(int id, int at, string what);
+    plan_issue_ids.push_back(id);
+    plan_issue_at.push_back(at);
+    plan_issue_what.push_back(what);
+    plan_back[id] = at + 2;
+  endfunction
+
+  function automatic int plan_held(int slice, int at);
+    int held;
+    held = 0;
+    foreach (plan_ids[k])
+      if (u_rename.ops[plan_ids[k]].request.slice == slice && plan_at[plan_ids[k]] <= at
+          && plan_back[plan_ids[k]] > at)
+        held++;
+    return held;
+  endfunction
+
+  // First cycle from at on in which every slice of the list has count
+  // credits to spare
+  function automatic int plan_credit(int slices [$], int count, int at);
+    bit short;
+    do begin
+      short = 1'b0;
+      foreach (slices[k])
+        if (plan_held(slices[k], at) + count > ENTRIES)
+          short = 1'b1;
+      if (short)
+        at++;
+    end while (short);
+    return at;
+  endfunction
+
+  // A plan counts on every credit, which after a reset come back one a cycle
+  task automatic plan_send();
+    int bundles [int][$];
+    int last;
+    for (int s = 0; s < SLICES; s++)
+      while (u_rename.credits_of(s) < ENTRIES)
+        @(posedge clk);
+    last = 0;
+    foreach (plan_ids[k]) begin
+      bundles[plan_at[plan_ids[k]]].push_back(plan_ids[k]);
+      if (plan_at[plan_ids[k]] > last)
+        last = plan_at[plan_ids[k]];
+    end
+    for (int at = 0; at <= last; at++) begin
+      int bundle [$];
+      if (bundles.exists(at))
+        bundle = bundles[at];
+      if (bundle.size() > LANES)
+        fail($sformatf("plan puts %0d ops in cycle %0d", bundle.size(), at));
+      send(bundle);
+    end
+  endtask
+
+  function automatic void plan_check(string what);
+    longint start;
+    start = u_scoreboard.dispatch_cycle(plan_ids[0]) - plan_at[plan_ids[0]];
+    foreach (plan_ids[k])
+      if (u_scoreboard.dispatch_cycle(plan_ids[k]) != start + plan_at[plan_ids[k]]) begin
+        fail($sformatf("%s: op %0d planned for cycle %0d was dispatched in cycle %0d", what, plan_ids[k],
+                       start + plan_at[plan_ids[k]], u_scoreboard.dispatch_cycle(plan_ids[k])));
+        return;
+      end
+    foreach (plan_issue_ids[k])
+      expect_issue({what, ": ", plan_issue_what[k]}, plan_issue_ids[k], start + plan_issue_at[k]);
   endfunction
 
   // ===========================================================================
@@ -638,6 +750,450 @@ module isq_tb;
     expect_issue(what, p, start + 8);
     expect_wake(what, p, start + 6 + latency);
     expect_issue({"early consumer of ", what}, c, start + 8 + latency);
+  endtask
+
+  // ===========================================================================
+  // Tests: grandparents seen in flight
+  // ===========================================================================
+
+  // An op presented in cycle u has its grandparent tags matched at the
+  // dispatch register against the lanes of cycles u-1 (second copy) and u
+  // (first copy), and at its slice's write port against the lanes of cycles
+  // u+1 and u+2. Each bit below stands for one such comparison: dispatch
+  // lane, source, field, copy and broadcasting slice, or slice, write port,
+  // source, field, cycle and broadcasting slice.
+  bit dispatch_path [LANES][2][2][2][SLICES];
+  bit write_path    [SLICES][2][2][2][2][SLICES];
+
+  // Sighting cycles of a wave, u-1 to u+2
+  localparam int SIGHTINGS = 4;
+  localparam int PER_CYCLE = 6;
+
+  typedef struct {
+    int cycle_early;
+    int cycle_late;
+    int field_early;
+    int slice_early;
+    int slice_late;
+  } sighting_t;
+
+  function automatic int new_paths(int lane, int slice, int port, int source, sighting_t s);
+    int found;
+    found = 0;
+    if (s.cycle_early < 2) begin
+      // Rule 6 again at the dispatch register: the late tag fills both fields
+      found += 3 * int'(!dispatch_path[lane][source][s.field_early][s.cycle_early][s.slice_early]);
+      found += int'(!write_path[slice][port][source][0][s.cycle_late - 2][s.slice_late]);
+      found += int'(!write_path[slice][port][source][1][s.cycle_late - 2][s.slice_late]);
+    end else begin
+      found += int'(!write_path[slice][port][source][s.field_early][s.cycle_early - 2][s.slice_early]);
+      found += int'(!write_path[slice][port][source][1 - s.field_early][s.cycle_late - 2][s.slice_late]);
+    end
+    return found;
+  endfunction
+
+  function automatic void mark_paths(int lane, int slice, int port, int source, sighting_t s);
+    if (s.cycle_early < 2) begin
+      dispatch_path[lane][source][s.field_early][s.cycle_early][s.slice_early] = 1'b1;
+      write_path[slice][port][source][0][s.cycle_late - 2][s.slice_late] = 1'b1;
+      write_path[slice][port][source][1][s.cycle_late - 2][s.slice_late] = 1'b1;
+    end else begin
+      write_path[slice][port][source][s.field_early][s.cycle_early - 2][s.slice_early] = 1'b1;
+      write_path[slice][port][source][1 - s.field_early][s.cycle_late - 2][s.slice_late] = 1'b1;
+    end
+  endfunction
+
+  // Picks the two sightings of one source that reach the most comparisons
+  // not yet made, preferring grandparent ops that the wave already has. The
+  // later sighting decides the window: u+1 or u+2 for port 0, whose op is
+  // selected in u+3, and u+2 for port 1, whose op loses u+3 to the older op
+  // of port 0 and is selected in u+4.
+  function automatic sighting_t pick_sightings(int lane, int slice, int port, int source,
+                                               const ref int grand [SIGHTINGS][SLICES],
+                                               const ref int used [SIGHTINGS]);
+    sighting_t best;
+    int        best_score;
+    best_score = -SIGHTINGS;
+    for (int late = port == 0 ? 2 : 3; late <= 3; late++)
+      for (int early = 0; early <= late; early++)
+        for (int field = 0; field < 2; field++)
+          for (int slice_early = 0; slice_early < SLICES; slice_early++)
+            for (int slice_late = 0; slice_late < SLICES; slice_late++) begin
+              sighting_t s;
+              int        added [SIGHTINGS];
+              int        score;
+              if (early == late && slice_early == slice_late)
+                continue;
+              added = '{default: 0};
+              added[early] += int'(grand[early][slice_early] == NO_OP);
+              added[late]  += int'(grand[late][slice_late] == NO_OP);
+              if (used[early] + added[early] > PER_CYCLE || used[late] + added[late] > PER_CYCLE)
+                continue;
+              s = '{early, late, field, slice_early, slice_late};
+              score = 4 * new_paths(lane, slice, port, source, s) - added[early] - added[late];
+              if (score > best_score) begin
+                best       = s;
+                best_score = score;
+              end
+            end
+    return best;
+  endfunction
+
+  // One wave, presented from cycle base: grandparent ops G (ready, so each
+  // broadcasts four cycles after it is presented) for cycles u-1 to u+2,
+  // parents P0 and P1 broadcasting in u+3 and P2 and P3 in u+4, and in cycle
+  // u two consumers in each of three slices. The consumer of port 0 waits on
+  // P0 and P1 and issues in u+5, the one of port 1 waits on P2 and P3 and
+  // issues in u+6, each only if all four of its sightings are taken.
+  function automatic void in_flight_wave(int base, int wave);
+    int u;
+    int grand [SIGHTINGS][SLICES];
+    int used [SIGHTINGS];
+    int parents [4];
+    int targets [3];
+    int order [LANES][2];
+    int consumers [$];
+    u = base + 5;
+    foreach (grand[c, s])
+      grand[c][s] = NO_OP;
+    used = '{default: 0};
+
+    for (int k = 0; k < 3; k++)
+      targets[k] = (3 * wave + k) % SLICES;
+    for (int k = 0; k < 4; k++) begin
+      parents[k] = op((3 * wave + 3 + k % 2) % SLICES, 1);
+      plan(u - 1, parents[k]);
+      plan_issue(parents[k], u + 4 + k / 2, "parent");
+    end
+
+    // Dispatch lanes: port 0 ahead of port 1 of the same slice
+    for (int q = 0; q < LANES; q++)
+      if (wave % 2 == 0)
+        order[q] = '{(q / 2 + wave / 2) % 3, q % 2};
+      else
+        order[q] = '{(q % 3 + wave / 2) % 3, q / 3};
+
+    for (int q = 0; q < LANES; q++) begin
+      int        slice;
+      int        port;
+      int        consumer;
+      sighting_t picked [2];
+      slice = targets[order[q][0]];
+      port  = order[q][1];
+      for (int n = 0; n < 2; n++) begin
+        picked[n] = pick_sightings(q, slice, port, n, grand, used);
+        mark_paths(q, slice, port, n, picked[n]);
+        if (grand[picked[n].cycle_early][picked[n].slice_early] == NO_OP) begin
+          grand[picked[n].cycle_early][picked[n].slice_early] = op(picked[n].slice_early, 1);
+          used[picked[n].cycle_early]++;
+        end
+        if (grand[picked[n].cycle_late][picked[n].slice_late] == NO_OP) begin
+          grand[picked[n].cycle_late][picked[n].slice_late] = op(picked[n].slice_late, 1);
+          used[picked[n].cycle_late]++;
+        end
+      end
+      consumer = op(slice, 1, parents[2 * port], parents[2 * port + 1]);
+      for (int n = 0; n < 2; n++) begin
+        int early;
+        int late;
+        early = grand[picked[n].cycle_early][picked[n].slice_early];
+        late  = grand[picked[n].cycle_late][picked[n].slice_late];
+        if (picked[n].field_early == 0)
+          grandparents(consumer, n, early, late);
+        else
+          grandparents(consumer, n, late, early);
+      end
+      consumers.push_back(consumer);
+      plan_issue(consumer, u + 5 + port, $sformatf("consumer of port %0d on slice %0d", port, slice));
+    end
+
+    foreach (grand[c, s])
+      if (grand[c][s] != NO_OP) begin
+        plan(base + c, grand[c][s]);
+        plan_issue(grand[c][s], u + c, "grandparent");
+      end
+    foreach (consumers[k])
+      plan(u, consumers[k]);
+  endfunction
+
+  // Waves eight cycles apart until every comparison has been made
+  task automatic test_in_flight();
+    localparam int MAX_WAVES = 160;
+    int waves;
+    int dispatch_total;
+    int write_total;
+    foreach (dispatch_path[a, b, c, d, e])
+      dispatch_path[a][b][c][d][e] = 1'b0;
+    foreach (write_path[a, b, c, d, e, f])
+      write_path[a][b][c][d][e][f] = 1'b0;
+    plan_clear();
+    waves = 0;
+    do begin
+      in_flight_wave(8 * waves, waves);
+      waves++;
+      dispatch_total = 0;
+      write_total    = 0;
+      foreach (dispatch_path[a, b, c, d, e])
+        dispatch_total += int'(dispatch_path[a][b][c][d][e]);
+      foreach (write_path[a, b, c, d, e, f])
+        write_total += int'(write_path[a][b][c][d][e][f]);
+    end while ((dispatch_total < LANES * 64 || write_total < SLICES * 128) && waves < MAX_WAVES);
+    $display("isq_tb: in-flight sweep of %0d waves reaches %0d dispatch and %0d write-port comparisons", waves,
+             dispatch_total, write_total);
+    if (dispatch_total < LANES * 64 || write_total < SLICES * 128)
+      fail("the in-flight sweep leaves comparisons untested");
+    plan_send();
+    drain();
+    plan_check("in-flight sweep");
+  endtask
+
+  // ===========================================================================
+  // Tests: every entry through both write ports
+  // ===========================================================================
+
+  // Grandparent ops of one step, broadcasting in cycles u to u+3
+  localparam int STEP_SIGHTINGS = 4;
+
+  // An op X presented in cycle u is written into entry k of its slice, where
+  // its grandparent sightings in flight decide the cycle of its window. Four
+  // variants, named by the window state each source takes from its write
+  // port, with the grandparent ops G0 to G3 broadcasting in u to u+3:
+  //   0: source 0 early_second, source 1 early_first, selected in u+3
+  //   1: source 0 early_first, source 1 early_second, selected in u+3
+  //   2: source 0 seen_a, source 1 seen_b, both completed by G3 in u+3 and
+  //      selected in u+4
+  //   3: source 0 seen_b, source 1 seen_a, selected in u+4
+  // A sighting in u reaches the dispatch register, which then repeats the
+  // other field.
+  function automatic void name_step(int id, int variant, int grand [STEP_SIGHTINGS]);
+    case (variant)
+      0: begin
+        grandparents(id, 0, grand[0], grand[1]);
+        grandparents(id, 1, grand[1], grand[2]);
+      end
+      1: begin
+        grandparents(id, 0, grand[1], grand[2]);
+        grandparents(id, 1, grand[1], grand[0]);
+      end
+      2: begin
+        grandparents(id, 0, grand[1], grand[3]);
+        grandparents(id, 1, grand[3], grand[2]);
+      end
+      default: begin
+        grandparents(id, 0, grand[3], grand[2]);
+        grandparents(id, 1, grand[1], grand[3]);
+      end
+    endcase
+  endfunction
+
+  // A gate chain of latency-4 ops on two slices holds ops parked in the
+  // target slices, which fill their entries one step at a time. On port 0
+  // the op X of a step goes to the lowest free entry, above the parked ops,
+  // and its slice's next parked op follows it there once X has issued. On
+  // port 1, X is the second op of its slice in its cycle and goes to the
+  // highest free entry, below the parked ops. The first op C of the pair
+  // waits on X's parent and so requests only after X, and the parked op
+  // goes in behind X paired with a ready op R. X issues two cycles after its
+  // select, which its window alone makes early. When the gate broadcasts,
+  // the parked ops of each slice all become ready in one cycle and must
+  // issue one per cycle in age order, which checks every pair of entries
+  // in the age matrix, lower entries older on port 0 and higher on port 1.
+  task automatic entry_sweep(int port, int targets [$], int gate_a, int gate_b, int helpers [3],
+                             int variant_base);
+    localparam int LINKS = 40;
+    int    links [$];
+    int    gate;
+    int    gate_wake;
+    int    parked [SLICES][$];
+    int    u;
+    int    last_park;
+    string what;
+    what = $sformatf("entry sweep on port %0d of slices %p, variant %0d", port, targets, variant_base);
+    plan_clear();
+
+    // Gate: link i is selected in cycle 3+4i and broadcasts in 6+4i
+    for (int i = 0; i < LINKS; i++) begin
+      links.push_back(op(i % 2 ? gate_b : gate_a, 4, i == 0 ? NO_OP : links[i - 1]));
+      plan(i / 2, links[i]);
+      plan_issue(links[i], 5 + 4 * i, "gate link");
+    end
+    gate      = links[LINKS - 1];
+    gate_wake = 6 + 4 * (LINKS - 1);
+
+    u = LINKS / 2 + 1;
+    last_park = 0;
+    for (int step = 0; step < (port == 0 ? ENTRIES : ENTRIES - 1); step++) begin
+      int variant;
+      int selected;
+      int grand [STEP_SIGHTINGS];
+      int parent;
+      int park_at;
+      variant = (variant_base + step) % 4;
+
+      // Room for X, and on port 1 for C, with no ready op left below X
+      // near the bottom of the slice
+      u = plan_credit(targets, port + 1, u);
+      if (port == 1 && step >= ENTRIES - 4)
+        u = plan_credit(targets, ENTRIES - step, u);
+      selected = u + (variant < 2 ? 3 : 4);
+
+      foreach (grand[k]) begin
+        grand[k] = op(helpers[(u + k) % 2], 1);
+        plan(u + k - 4, grand[k]);
+        plan_issue(grand[k], u + k + 1, "grandparent");
+      end
+      parent = op(helpers[2], 1);
+      plan(selected - 4, parent);
+      plan_issue(parent, selected + 1, "parent");
+
+      foreach (targets[t]) begin
+        int x;
+        if (port == 1) begin
+          int c;
+          c = op(targets[t], 1, parent);
+          plan(u, c);
+          plan_issue(c, selected + 3, "op C behind X");
+        end
+        x = op(targets[t], 1, parent, parent);
+        name_step(x, variant, grand);
+        plan(u, x);
+        plan_issue(x, selected + 2, $sformatf("op X in entry %0d of slice %0d, variant %0d",
+                                              port == 0 ? step : ENTRIES - 1 - step, targets[t], variant));
+      end
+
+      // Parked ops go in once X has left its entry
+      park_at = plan_credit(targets, port + 1, selected);
+      foreach (targets[t]) begin
+        int parked_op;
+        if (port == 1) begin
+          int r;
+          r = op(targets[t], 1, NO_OP, NO_OP, 1'b0);
+          plan(park_at, r);
+          plan_issue(r, park_at + 5, "ready op R");
+        end
+        parked_op = step % 2 ? op(targets[t], 1, NO_OP, gate) : op(targets[t], 1, gate);
+        plan(park_at, parked_op);
+        parked[targets[t]].push_back(parked_op);
+      end
+      last_park = park_at;
+      u = park_at + 1;
+    end
+
+    if (last_park + 3 > gate_wake)
+      fail($sformatf("%s: the gate broadcasts before the last parked op is written", what));
+    foreach (targets[t])
+      foreach (parked[targets[t]][m])
+        plan_issue(parked[targets[t]][m], gate_wake + 3 + m,
+                   $sformatf("parked op %0d of slice %0d", m, targets[t]));
+
+    plan_send();
+    drain();
+    plan_check(what);
+  endtask
+
+  // Three target slices on port 0 and two on port 1, each with the gate on
+  // two of the others and its grandparents and parents on three more. Each
+  // entry takes every variant.
+  task automatic test_entries(int port);
+    int groups = port == 0 ? 3 : 4;
+    for (int g = 0; g < groups; g++)
+      for (int variant_base = 0; variant_base < 4; variant_base++) begin
+        int targets [$];
+        int others [$];
+        int helpers [3];
+        for (int k = 0; k < SLICES; k++) begin
+          int slice;
+          slice = (g * (port == 0 ? 3 : 2) + k) % SLICES;
+          if (k < (port == 0 ? 3 : 2) && (port == 1 || g < 2 || k < 2))
+            targets.push_back(slice);
+          else
+            others.push_back(slice);
+        end
+        helpers = '{others[0], others[1], others[2]};
+        entry_sweep(port, targets, others[3], others[4], helpers, variant_base);
+      end
+  endtask
+
+  // ===========================================================================
+  // Tests: grandparents seen in every entry
+  // ===========================================================================
+
+  // Dest tags of a lattice run, one per op and all different
+  function automatic int lattice_tag(int index, int polarity);
+    return ((index * 73 + 29) % 256) ^ (polarity ? 8'hFF : 8'h00);
+  endfunction
+
+  // Slice of the grandparent named by field (source, field) of the op in
+  // layer k of slice s, with slice gate left out
+  function automatic int lattice_lane(int s, int k, int source, int field, int gate, int polarity);
+    int lane;
+    lane = (s + 1 + k + 2 * source + field + gate + polarity) % SLICES;
+    return lane == gate ? (gate + 4) % SLICES : lane;
+  endfunction
+
+  // Every slice but the gate's is filled in order with 24 layers of
+  // single-cycle ops, so that layer k is written into entry k of each. A
+  // chain of latency-4 ops on the gate slice holds layer 0. Layer k waits on
+  // two ops of layer k-1, and for k of 2 and more its four grandparent fields
+  // name ops of layer k-2 on four slices. When the gate broadcasts, layer k
+  // issues in every slice k cycles after layer 0: every link has its window
+  // opened in its entry by the four grandparent broadcasts of the cycle before
+  // its parents broadcast. Over the gate slices and both polarities, each
+  // grandparent comparator of entries 2 to 23 meets every lane, and on three
+  // lanes in four a tag and its complement.
+  task automatic lattice(int gate, int polarity);
+    localparam int LINKS = 9;
+    int    lanes [$];
+    int    links [$];
+    int    layers [SLICES][ENTRIES];
+    int    gate_wake;
+    string what;
+    what = $sformatf("lattice with its gate on slice %0d, polarity %0d", gate, polarity);
+    plan_clear();
+    for (int s = 0; s < SLICES; s++)
+      if (s != gate)
+        lanes.push_back(s);
+
+    // Gate: link j is selected in 3+4j and broadcasts in 6+4j
+    for (int j = 0; j < LINKS; j++) begin
+      int at [LINKS] = '{0, 0, 1, 1, 2, 3, 4, 5, 6};
+      links.push_back(op(gate, 4, j == 0 ? NO_OP : links[j - 1]));
+      u_rename.ask_tag(links[j], lattice_tag(SLICES * ENTRIES + j, polarity));
+      plan(at[j], links[j]);
+      plan_issue(links[j], 5 + 4 * j, "gate link");
+    end
+    gate_wake = 6 + 4 * (LINKS - 1);
+
+    // Layers, six ops a cycle, each slice at most one
+    for (int k = 0; k < ENTRIES; k++)
+      foreach (lanes[i]) begin
+        int s;
+        int id;
+        s = lanes[i];
+        if (k == 0)
+          id = op(s, 1, links[LINKS - 1], links[LINKS - 1]);
+        else
+          id = op(s, 1, layers[lanes[(i + 1 + k) % lanes.size()]][k - 1],
+                  layers[lanes[(i + 3 + 2 * k) % lanes.size()]][k - 1]);
+        if (k >= 2)
+          for (int n = 0; n < 2; n++)
+            grandparents(id, n, layers[lattice_lane(s, k, n, 0, gate, polarity)][k - 2],
+                         layers[lattice_lane(s, k, n, 1, gate, polarity)][k - 2]);
+        u_rename.ask_tag(id, lattice_tag(s * ENTRIES + k, polarity));
+        layers[s][k] = id;
+        plan(LINKS - 2 + (k * lanes.size() + i) / LANES, id);
+        plan_issue(id, gate_wake + 3 + k, $sformatf("layer %0d of slice %0d", k, s));
+      end
+
+    plan_send();
+    drain();
+    plan_check(what);
+  endtask
+
+  task automatic test_lattice();
+    for (int polarity = 0; polarity < 2; polarity++)
+      for (int gate = 0; gate < SLICES; gate++)
+        lattice(gate, polarity);
   endtask
 
   // ===========================================================================
@@ -1312,11 +1868,11 @@ module isq_tb;
 
     case (test)
       "storm":        test_storm();
-      "chain":        test_chain();
+      "chain":        begin test_chain(); test_in_flight(); end
       "rate":         test_rate();
-      "lost_select":  test_lost_select();
-      "squash":       test_squash();
-      "lanes":        test_lanes();
+      "lost_select":  begin test_lost_select(); test_entries(1); end
+      "squash":       begin test_squash(); test_entries(0); end
+      "lanes":        begin test_lanes(); test_lattice(); end
       "random":       test_random(seed);
       "counters":     test_counters();
       "core_reset":   test_core_reset();

@@ -12,10 +12,12 @@ package isq_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // A source names the id of the op that produces it, or NO_OP when the
-  // source is already available. A directed case may set grandparent to an
-  // op id, and rename then gives that op's dest as both grandparent tags of
-  // source 0 in place of rule 6. Every other request leaves it at NO_OP.
-  localparam int NO_OP = -1;
+  // source is already available. Rename gives the grandparent tags of rule 6
+  // unless a directed case names the ops of both grandparent fields of a
+  // source, whose dests then stand in their place. A directed case may also
+  // ask for a dest tag, which must be free by rule 5.
+  localparam int NO_OP  = -1;
+  localparam int NO_TAG = -1;
 
   typedef struct {
     int slice;
@@ -23,7 +25,11 @@ package isq_tb_pkg;
     bit dest_vld;
     int source0;
     int source1;
-    int grandparent;
+    int grand0a;
+    int grand0b;
+    int grand1a;
+    int grand1b;
+    int tag;
   } op_request_t;
 
   // The op id is scrambled into ctl by an odd multiplier, which is a bijection
