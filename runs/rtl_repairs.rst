@@ -118,3 +118,33 @@ index and the holding register are held stable from before their qualifying
 level rises until after it is seen, and the request and acknowledge are
 single levels of one handshake. None of them is combined with another
 crossing bit.
+
+3 Mutant Draws
+==============
+
+The draw follows each expression's text, so the repaired RTL drew new
+mutants. With the bench of 1418a9d (the chain and counter cases above) the
+top draw on d4de672 caught 21 of 30, below the bar of 26: the survivors were
+grandparent matches in deep entries (entries 8 and 14 of slices 1, 3 and
+4), the write-port seen and window bits of entries written from a given
+port, the dispatch register's compare of the lanes of cycle u-1 for one
+lane and source, and the slice's compares of the lanes of cycles u+1 and
+u+2 for given lanes. None of them is equivalent: each loses a sighting that
+changes an issue cycle in the right traffic. The chain run now plans its
+ops cycle by cycle and sweeps those comparisons by lane, port, source,
+field, sighting cycle and broadcasting slice, with slices filled so that the
+consumer lands in deep entries (a996c91).
+
+============================ ============== ==============
+Draw on d4de672              Bench 1418a9d  Bench a996c91
+============================ ============== ==============
+top, all                     21 of 30       29 of 30
+top, control                 19 of 20       20 of 20
+slice, all                   28 of 30       30 of 30
+slice, control               20 of 20       20 of 20
+============================ ============== ==============
+
+The one survivor left holds bit 1 of ``write_seen_b`` of entry 1 of slice 3
+at 0 on a write, so the second grandparent field of source 1 seen in cycle
+u+1 is lost for an op written into that entry. It is listed in the README
+and has no test yet.

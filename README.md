@@ -98,6 +98,10 @@ are:
   which read one path 3.6 ps better at SS than sign-off does; the sign-off
   touch-up (`flow/slice/eco_signoff.tcl`) times SS alone after them, and the
   cause in the timer was not traced;
+- top mutant 0 of the draw on d4de672 (bit 1 of `write_seen_b` of
+  `u_slice_3` entry 1 held at 0 on a write) survives the bench of a996c91,
+  which catches the other 29 of 30 and 20 of 20 (`runs/rtl_repairs.rst`,
+  section 3); it needs a sweep case that writes that entry;
 - the counter crossing is tested by a bench of the project's own
   (`make crossing-bench`), which holds the run synchronizer's first stage a
   `clk` edge late from inside the design; the sign-off bench may not reach
