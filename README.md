@@ -173,8 +173,8 @@ The test command is `make check`, which `.ci/run` calls. It runs
 beside the slice flow through placement with its floorplan and scan check,
 `signoff --early` on the placed slice and on the synthesized top, and the
 four-state check. On a clean
-clone with an empty `HOME` it passed in 8.1 minutes on 15 cores (commit
-5b2b4e3, at nice 10).
+clone with an empty `HOME` it passed in 8.7 minutes on 15 cores (commit
+a996c91, at nice 10).
 
 Every stage depends on a checksum of each file it reads, sources and earlier
 stages' files alike (`build/sig`), so a checkout redoes nothing, an edit
