@@ -167,55 +167,55 @@ $(SLICE_BUILD)/5_3_routed.odb: $(call src,$(SLICE_FLOW)/route_detail.tcl $(SLICE
 
 # Extraction runs in a session of its own, since it drops the router's patches
 # from the database it reads.
-$(SLICE_BUILD)/5_3_routed.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_3_routed.odb)
+$(SLICE_BUILD)/5_3_routed.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_3_routed.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_3_routed.odb,EXTRACT=$@,eco_extract)
 
-$(SLICE_BUILD)/5_4_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_3_routed.spef)
+$(SLICE_BUILD)/5_4_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_3_routed.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_3_routed.odb,SDC=$(SLICE_SDC_FLOW) SPEF=$(SLICE_BUILD)/5_3_routed.spef)
 	@grep -E "^eco" $(SLICE_BUILD)/eco.log
 
-$(SLICE_BUILD)/5_4_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_4_eco.odb)
+$(SLICE_BUILD)/5_4_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_4_eco.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,EXTRACT=$@,eco_extract_round)
 
 # The touch-up on the round's own extraction, with the functional SDC.
-$(SLICE_BUILD)/5_5_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
+$(SLICE_BUILD)/5_5_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_4_eco.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_4_eco.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_4_eco.spef \
 	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/5_5_touch.def,eco_flavour)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_flavour.log
 
-$(SLICE_BUILD)/5_5_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_5_touch.odb)
+$(SLICE_BUILD)/5_5_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_5_touch.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_5_touch.odb,EXTRACT=$@,eco_extract_touch)
 
 # A second round and touch-up on the first ones' result. A net that the first
 # round routed again can leave a long wire that only a buffer mends: in clean
 # build J a BUFx16f driving 19 loads over 92 um gave 325.7 ps at FF after its
 # fastest flavour, against the kit's 320 ps.
-$(SLICE_BUILD)/5_6_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_5_touch.spef)
+$(SLICE_BUILD)/5_6_eco.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FLOW) $(SLICE_BUILD)/5_5_touch.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_5_touch.odb,SDC=$(SLICE_SDC_FLOW) SPEF=$(SLICE_BUILD)/5_5_touch.spef,eco_second)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_second.log
 
-$(SLICE_BUILD)/5_6_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_6_eco.odb)
+$(SLICE_BUILD)/5_6_eco.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_6_eco.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_6_eco.odb,EXTRACT=$@,eco_extract_second)
 
-$(SLICE_BUILD)/5_7_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_6_eco.spef)
+$(SLICE_BUILD)/5_7_touch.odb: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_6_eco.spef)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_6_eco.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_6_eco.spef \
 	    FLAVOUR_ONLY=1 DEF=$(SLICE_BUILD)/5_7_touch.def,eco_flavour_second)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_flavour_second.log
 
-$(SLICE_BUILD)/5_7_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_7_touch.odb)
+$(SLICE_BUILD)/5_7_touch.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_7_touch.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_7_touch.odb,EXTRACT=$@,eco_extract_touch_second)
 
 # Nets near the slew limit at their far loads are split by a buffer.
-$(SLICE_BUILD)/5_8_split.odb: $(call src,$(SLICE_FLOW)/eco_split.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_7_touch.spef)
+$(SLICE_BUILD)/5_8_split.odb: $(call src,$(SLICE_FLOW)/eco_split.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_7_touch.spef)
 	$(call slice_stage,eco_split,$(SLICE_BUILD)/5_7_touch.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_7_touch.spef)
 	@grep -E "^eco split|Number of violations" $(SLICE_BUILD)/eco_split.log | tail -4
 
-$(SLICE_BUILD)/5_8_split.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_8_split.odb)
+$(SLICE_BUILD)/5_8_split.spef: $(call src,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_settings.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_8_split.odb)
 	$(call slice_stage,eco,$(SLICE_BUILD)/5_8_split.odb,EXTRACT=$@,eco_extract_split)
 
 # The sign-off touch-up at SS alone, on the split's extraction. The DEF is
 # written beside the database, for the stream.
-$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_8_split.spef)
+$(SLICE_BUILD)/final.odb: $(call src,$(SLICE_FLOW)/eco_signoff.tcl $(SLICE_FLOW)/eco_common.tcl $(SLICE_COMMON) $(SLICE_SDC_FUNC) $(SLICE_BUILD)/5_8_split.spef)
 	$(call slice_stage,eco_signoff,$(SLICE_BUILD)/5_8_split.odb,SDC=$(SLICE_SDC_FUNC) SPEF=$(SLICE_BUILD)/5_8_split.spef \
 	    DEF=$(SLICE_BUILD)/final.def)
 	@grep -E "^eco" $(SLICE_BUILD)/eco_signoff.log

@@ -14,6 +14,7 @@
 # reports and by sign-off.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
 set signoff_margin 3
 set signoff_passes 12
@@ -27,24 +28,6 @@ set_cell_limits 1
 # ------------------------------------------------------------------------------
 # Cells and flavours
 # ------------------------------------------------------------------------------
-
-proc report_stage {name} {
-    puts [format "eco %-10s setup %7.1f ps  tns %8.1f ps  hold %6.1f ps  slew misses %d  cap misses %d" \
-              $name [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-              [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-              [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc faster_flavour {master} {
-    global flavours
-    if {![regexp "^(.*)_([join $flavours |])\$" $master -> base flavour]} { return "" }
-    set next [expr {[lsearch -exact $flavours $flavour] + 1}]
-    if {$next >= [llength $flavours]} { return "" }
-    set target ${base}_[lindex $flavours $next]
-    if {[llength [get_lib_cells -quiet */$target]] == 0} { return "" }
-    return $target
-}
 
 # The clock tree is every buffer, inverter and clock gate reached from the
 # clk pin before a register. The broadcast trunks are typed CLOCK for their
@@ -93,7 +76,7 @@ proc swappable {inst} {
 proc swap {inst reason} {
     global cells slvt slvt_share_max
     set master [get_property $inst ref_name]
-    set target [faster_flavour $master]
+    set target [next_flavour $master 1]
     if {$target eq ""} { return 0 }
     if {[string match *_SL $target]} {
         if {$slvt + 1 > $slvt_share_max * $cells} { return 0 }
@@ -108,19 +91,14 @@ proc swap {inst reason} {
 # Slew, then setup
 # ------------------------------------------------------------------------------
 
-report_stage one_before
+report_round one_before
 
 for {set pass 1} {$pass <= $signoff_passes} {incr pass} {
-    report_check_types -max_slew -violators > $build/eco_signoff_slew_$pass.txt
-    set stream [open $build/eco_signoff_slew_$pass.txt]
     set drivers {}
-    foreach line [split [read $stream] "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend drivers {*}[get_cells -quiet -of_objects \
-                [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
-        }
+    foreach pin [slew_violators $build/eco_signoff_slew_$pass.txt] {
+        lappend drivers {*}[get_cells -quiet -of_objects \
+            [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
     }
-    close $stream
     set swapped 0
     foreach inst [lsort -unique $drivers] {
         if {[swappable $inst]} { incr swapped [swap $inst "for its slew"] }
@@ -149,14 +127,6 @@ for {set pass 1} {$pass <= $signoff_passes} {incr pass} {
 # A capture register whose path has no faster flavour left gets its leaf
 # buffer slowed by a flavour, which moves its clock later. A swap stays only
 # if it raises the worst setup slack, and each leaf is tried once.
-proc slower_flavour {master} {
-    global flavours
-    if {![regexp "^(.*)_([join $flavours |])\$" $master -> base flavour]} { return "" }
-    set next [expr {[lsearch -exact $flavours $flavour] - 1}]
-    if {$next < 0} { return "" }
-    return ${base}_[lindex $flavours $next]
-}
-
 set tried [dict create]
 for {set swap 1} {$swap <= $signoff_passes} {incr swap} {
     set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -176,7 +146,7 @@ for {set swap 1} {$swap <= $signoff_passes} {incr swap} {
     if {$leaf eq ""} { break }
     dict set tried [get_full_name $leaf] 1
     set master [get_property $leaf ref_name]
-    set slower [slower_flavour $master]
+    set slower [next_flavour $master -1]
     if {$slower eq ""} { continue }
     replace_cell $leaf $slower
     set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -188,7 +158,6 @@ for {set swap 1} {$swap <= $signoff_passes} {incr swap} {
     }
 }
 
-report_stage one_final
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $build/eco_signoff_paths.rpt
+report_round one_final
 write_db $::env(OUT)
 write_def $::env(DEF)

@@ -12,6 +12,7 @@
 # the split nets and of the cells beside the buffers are routed again.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
 set split_share  0.95
 set split_buffer BUFx12f_ASAP7_75t_SL
@@ -37,15 +38,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 set_max_transition [expr {$split_share * 320}] [current_design]
-report_check_types -max_slew -violators > $build/eco_split_before.txt
-set stream [open $build/eco_split_before.txt]
 set split_nets {}
-foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-        lappend split_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    }
+foreach pin [slew_violators $build/eco_split_before.txt] {
+    lappend split_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
-close $stream
 set split_nets [lsort -unique $split_nets]
 puts "eco split: [llength $split_nets] nets with a load over [expr {$split_share * 320}] ps"
 
@@ -120,34 +116,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # The buffers' own nets and those of the cells beside them lose their wires.
-foreach name $buffers {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-    }
+foreach name [concat $buffers [neighbour_instances $buffers $split_halo]] {
+    touch_instance_nets touched [$block findInst $name]
 }
-set box_reach [expr {round($split_halo * $dbu)}]
-foreach name $buffers {
-    set box [[$block findInst $name] getBBox]
-    foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] < [$box xMin] - $box_reach || [$other xMin] > [$box xMax] + $box_reach
-            || [$other yMax] < [$box yMin] - $box_reach || [$other yMin] > [$box yMax] + $box_reach} { continue }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-        }
-    }
-}
-set removed 0
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
-}
+set removed [destroy_wires [dict keys $touched]]
 puts "eco split: [llength $buffers] buffers, [dict size $touched] nets routed again, $removed wires removed"
 
 global_route -end_incremental -congestion_report_file $build/eco_split_congestion.rpt
