@@ -89,7 +89,8 @@ before. ``scripts/check_floorplan.py`` run by hand on the routed slice fails
 on utilization: 0.570 net of the keep-out (4,877 of 8,554 um2) against 0.52
 within 0.04, with SLVT at 9,837 of 35,211 cells (27.9%), signal wires up to
 M6 and 8 chains of 355 or 356 flops. The check of ``make signoff`` and CI,
-on the placed slice, passes.
+on the placed slice, passes. The routed slice is drawn in
+``isq_slice_routed_j.png`` (``flow/slice/image.tcl`` on its ``final.odb``).
 
 3 Top
 =====

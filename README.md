@@ -77,18 +77,19 @@ standalone SDCs and the top's LEF and Liberty views.
 The RTL is frozen at commit d4de672 (specification, section 11). It differs
 from release 1.0.1's by the repairs of design review findings 17 and 18.
 
-Open: the layout of the repaired RTL at the top level. In clean build J the
-slice passed every sign-off check but the record check, which compares with
-the figures of release 1.0.1 (setup +2.822 ps at SS, hold +8.950 ps at FF,
-13.92 mW, drop 0.48%, 28 of 30 and 20 of 20 mutants), while the top's global
-route read -120.4 ps at SS after its repair, against +6.7 ps in clean build
-I, on scan enable pins among others, and the incremental route after that
-repair stopped the stage with GRT-0228 (`runs/clean_build_j.rst`, section 3).
+Open, each with a row in `signoff/pending`: the layout of the repaired RTL
+at the top level, and the slice's record check. In clean build J (slice
+sign-off at d48e0de) the slice passed every sign-off check but the record
+check, which compares with the figures of release 1.0.1 (setup +2.822 ps at
+SS, hold +8.950 ps at FF, 13.92 mW, drop 0.48%, 28 of 30 and 20 of 20
+mutants), while the top's global route at d48e0de read -120.4 ps at SS after
+its repair, against +6.7 ps in clean build I, on scan enable pins among
+others, and the incremental route after that repair stopped the stage with
+GRT-0228 (`runs/clean_build_j.rst`, section 3).
 No top sign-off, flat timing, combined drop or hand-off has been run on the
 repaired RTL, and no release run.
 
-Nothing is open in `signoff/pending`. Weaknesses noticed and left as they
-are:
+Weaknesses noticed and left as they are:
 
 - the repaired slice is routed at 57.0% of the frozen outline net of its
   keep-out (4,877 of 8,554 um2), above the floorplan rule of 0.52 within
