@@ -103,6 +103,23 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[73]}]
 set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0   [get_ports {scan_en test_mode}]
 
+# Both controls are constant in the sign-off modes and switch only at the
+# shift clock, so their setup is given four clk periods, as in the slice's
+# flow constraints. Timed against one period, scan_en reached the scan
+# enables of the whole spine through about 700 ps of buffers and wire, and
+# on the global route of clean build J it set the worst slack (-178.3 ps at
+# SS) and failed 1,746 endpoints, test_mode 329 more, ahead of every
+# functional path (-35.5 ps), and the route's repair spent itself on them.
+# The hold check stays on the same edge. Their paths to hclk registers would
+# fall under the crossing bound below, which takes precedence over a
+# multicycle path, so they get the same four clk periods as a bound of their
+# own. The shift simulation (scripts/shift_sim) runs both clocks and asserts
+# that no edge of either comes within four clk periods of a change of either
+# control.
+set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]
+set_multicycle_path 3 -hold  -from [get_ports {scan_en test_mode}]
+set_max_delay 4704 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+
 # ------------------------------------------------------------------------------
 # Asynchronous reset
 # ------------------------------------------------------------------------------

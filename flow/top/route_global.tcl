@@ -75,8 +75,18 @@ legalize
 check_placement -verbose
 set repair_congestion $reports/route_congestion_repair.rpt
 file delete $repair_congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion
-if {[file exists $repair_congestion]} {
+# The incremental update can also stop on an edge whose usage wrapped below
+# zero (GRT-0228 or GRT-0229 with a usage of 65535, clean build J at the
+# repair's legalised placement): that too is routed again from scratch.
+if {[catch {
+    global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion
+} message]} {
+    if {![regexp {GRT-022[89]} $message]} {
+        error $message
+    }
+    puts "route_global: the incremental route stopped ($message), routing again from scratch"
+    route_design $reports/route_congestion_final.rpt
+} elseif {[file exists $repair_congestion]} {
     puts "route_global: overflow left after the repair, routing again from scratch"
     route_design $reports/route_congestion_final.rpt
 } else {
