@@ -177,6 +177,17 @@ which the shift protocol gives, since both clocks run at 100 MHz whenever
 every clock edge; with ``--control-lead 2`` (2 ns from the change to the next
 edge) it fails, which ``make checks-bad-inputs`` shows.
 
+The top's flow file gives both controls the same multicycle, and bounds their
+paths to ``hclk`` registers, which the crossing bound of one ``clk`` period
+would otherwise take, by ``set_max_delay 4704 -ignore_clock_latency``. Timed
+against one period, ``scan_en`` reached the scan enables of the whole spine
+through about 700 ps of buffers and wire, and on the global route of clean
+build J it set the worst slack at SS (-178.3 ps, 1,746 endpoints, and
+``test_mode`` 329 more), ahead of every functional path (-35.5 ps), so the
+route's repair spent itself on paths that no sign-off mode has. The shift
+simulation of the top runs both clocks and asserts the same condition at the
+edges of each.
+
 The top's exceptions are listed in the following table. The ``rst_n`` and
 clock-crossing exceptions keep a bound on the setup side. The last three
 remove paths.

@@ -108,7 +108,41 @@ at 08:45, and the make with it (exit 2)::
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (285, 493) usage=65535 limit=3300
 
-The cause of the slack lost at global route and of the router's stop was
-not found. Neither the top's route, its repair round, its sign-off, flat
-timing, the combined drop, the shift and four-state simulations of the
-routed netlists nor the hand-off were run on the repaired RTL.
+4 Top Global Route Read Again
+=============================
+
+The stage's route was made again by hand on the build's
+``4_2_cts_repair.odb``, with the stage's views, flow SDC, layer adjustment
+and router options at 8 threads (12 min 49 s), and read at SS on the global
+route's parasitics, the slice scan inputs set aside as in the stage. It
+reproduced the stage: 0 overflow, 596,906 um of wire, worst slack
+-178.27 ps. Of the 2,135 endpoints under zero, 1,746 start at ``scan_en``
+and 329 at ``test_mode``; 60 are functional, the worst of them as follows.
+
+=============================================== ============================== =========
+Endpoint                                        Startpoint                     Slack
+=============================================== ============================== =========
+``iss_op[88]`` (29 issue outputs)               ``iss_valid[1]``               -35.5 ps
+``u_steer_4.op_q[70]`` (22 steering registers)  ``bus_tag_d1[13]``             -33.4 ps
+``u_slice_4/bc_in_valid[3]`` (8 slice inputs)   ``u_slice_3/bc_out_valid``     -13.9 ps
+=============================================== ============================== =========
+
+The ``scan_en`` path runs from the port (170 ps of slew into 53.8 fF)
+through eleven buffers along the spine, about 700 ps in all, to the scan
+enables at the west end, where the flow SDC timed it against one ``clk``
+period. Both controls are constant in every sign-off mode. The slice's flow
+SDC gives them four periods of setup; the top's did not, so the stage's
+repair spent itself on them and left the functional paths. The steering
+paths start at the dispatch register's bus copies, which the grandparent
+compare added. Commit 0023712 gives the top's flow SDC the slice's
+multicycle (and a four-period bound to the ``hclk`` registers, which the
+crossing bound would otherwise take), and lets the global-route stage route
+from scratch when the incremental update stops on a wrapped usage count
+(GRT-0228 or GRT-0229 with 65535), as it did here.
+
+The build was continued in the same folder at 0023712 from 14:30, with the
+slice's repair scripts of d48e0de kept (``flow/slice.mk`` and
+``flow/slice/eco*.tcl``), since cacf385 reorganised them into shared
+procedures with the same databases, and checking them out would have redone
+the slice's repair stages. The top was redone from placement; its results
+are given in the next section once read.
