@@ -111,7 +111,9 @@ of the nets with the least slack, the spine's long wires among them, are
 routed with the layers' resistance in view (``-resistance_aware``), which
 moves them to the upper layers. Global routing stops with an error while
 overflow remains, and detailed routing starts only from a
-clean global route. Detailed routing runs up to 64 iterations and the stage
+clean global route. The stage does not repair on the global route's
+wires: on the repaired RTL the router stopped every such repair in its first
+buffers (GRT-0183), so repair waits for the round after detailed routing. Detailed routing runs up to 64 iterations and the stage
 fails on any unrouted net. The ASAP7 technology LEF has no antenna rules, so
 ``check_antennas`` finds nothing and no diode is inserted.
 
