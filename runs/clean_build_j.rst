@@ -144,5 +144,38 @@ The build was continued in the same folder at 0023712 from 14:30, with the
 slice's repair scripts of d48e0de kept (``flow/slice.mk`` and
 ``flow/slice/eco*.tcl``), since cacf385 reorganised them into shared
 procedures with the same databases, and checking them out would have redone
-the slice's repair stages. The top was redone from placement; its results
-are given in the next section once read.
+the slice's repair stages. The top was redone from placement.
+
+5 Top at 0023712 and e478173
+============================
+
+At 0023712 the top's clock tree repair read +3.3 ps at SS and +8.7 ps of
+hold at FF (flow SDC). The global route closed with no overflow and read
+-69.6 ps at SS over all paths, -29.0 ps over the functional ones
+(``iss_valid[1]`` to ``iss_op[94]``; then a slice output into
+``u_steer_4.op_q[168]`` at -23.9 ps and ``bus_tag_d1[48]`` into
+``u_steer_4.op_q[64]`` at -16.1 ps), the rest being the slice scan inputs
+that the repair sets aside. The repair then stopped the stage in its first
+batch of buffers::
+
+    [ERROR GRT-0183] Net net19512: heap underflow during 3D maze routing.
+
+``net19512`` is not in the stage's input database (its highest such name is
+``net19471``), so the repair had made it. Three trials of the stage's script
+on the same ``4_2_cts_repair.odb`` at 7 threads each read as follows.
+
+================================================ ============================ ==========================
+Trial                                            Route, SS setup              Repair
+================================================ ============================ ==========================
+repair without ``-start_incremental``, then      -69.6 ps                     GRT-0183 on ``net19512``
+route from scratch
+clock roots' non-default rules taken off (7      -78.4 ps                     GRT-0183 on ``net19476``
+nets)
+route without ``-resistance_aware``              -390.0 ps (FF hold -12.9 ps) stopped by hand
+================================================ ============================ ==========================
+
+Commit e478173 therefore takes the repair out of the global-route stage:
+the route is kept as it closes, and repair waits for the round after
+detailed routing, which times extracted wires. The build was continued at
+e478173 from 15:38. At the time of this record it had not reached detailed
+routing, so no routed figure of the repaired RTL's top exists yet.

@@ -82,10 +82,15 @@ at the top level, and the slice's record check. In clean build J (slice
 sign-off at d48e0de) the slice passed every sign-off check but the record
 check, which compares with the figures of release 1.0.1 (setup +2.822 ps at
 SS, hold +8.950 ps at FF, 13.92 mW, drop 0.48%, 28 of 30 and 20 of 20
-mutants), while the top's global route at d48e0de read -120.4 ps at SS after
-its repair, against +6.7 ps in clean build I, on scan enable pins among
-others, and the incremental route after that repair stopped the stage with
-GRT-0228 (`runs/clean_build_j.rst`, section 3).
+mutants). The top's global route at d48e0de read -120.4 ps at SS after its
+repair, on scan enable paths that no sign-off mode has, and stopped with
+GRT-0228. Since 0023712 the top's flow SDC gives `scan_en` and `test_mode`
+four clk periods of setup, as the slice's does, and since e478173 the
+global-route stage keeps its route without repair, since the router stopped
+every repair there with GRT-0183 (`runs/clean_build_j.rst`, sections 4 and
+5). On the build continued at 0023712 the global route had no overflow and
+read -29.0 ps at SS on its functional paths; the top has not yet been routed
+in detail on the repaired RTL.
 No top sign-off, flat timing, combined drop or hand-off has been run on the
 repaired RTL, and no release run.
 
