@@ -115,7 +115,7 @@ proc read_tree_sdc {} {
     read_sdc $::env(TOP_SDC)
 }
 
-# Slew, setup and hold repair, after the tree and again on the global route.
+# Slew, setup and hold repair, after the tree.
 # Hold is repaired with hold_margin to spare. A margin of 25 ps, for the 13 ps
 # by which flat timing read the dispatch inputs worse, put a 254 ps delay cell
 # ahead of an input's fan-out and cost 96 ps of setup (top route 3), so the
@@ -135,8 +135,8 @@ proc repair_all {} {
 # there). Their setup is timed in the shift mode at sign-off (+556.6 ps at SS
 # in flat timing of clean build C). The repair round spent its setup repair
 # on them (-191.1 ps at u_slice_0 from scan_in[1]) and left the broadcast
-# paths, so the round and the global-route repair set their setup aside;
-# their hold stays.
+# paths, so the round sets their setup aside, and the global-route report
+# too; their hold stays.
 proc set_repair_exceptions {} {
     set_false_path -setup -to [get_pins u_slice_*/scan_in*]
 }

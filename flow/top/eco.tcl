@@ -3,7 +3,7 @@
 # Repair of the routed top on its extracted parasitics
 # ==============================================================================
 #
-# The top's own repairs run on placement and global-route estimates. Three
+# The top's own repairs before this round run on placement estimates. Three
 # kinds of miss are left on the detailed wires, and this round mends them on
 # the routed database, before fill:
 #

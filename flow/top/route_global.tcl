@@ -36,23 +36,14 @@ global_route \
 # No repair on the routed wires
 # ------------------------------------------------------------------------------
 
-# Wires that cross a slice row detour round the slices, which block M2 to M7,
-# and placement's estimates do not see it, so this stage used to repair on
-# the global route's parasitics and route the changed nets again. With the
-# grandparent compare of the dispatch register (clean build J, continued at
-# 0023712), the router stopped that repair in its first batch of buffers,
-# each time on a net that the repair had just made: GRT-0183 (heap underflow
-# during 3D maze routing), with the route kept incremental or not, and with
-# the clock roots' non-default rules taken off. Before that, at d48e0de, the
-# incremental update after the repair had stopped with GRT-0228 (an edge
-# usage of 65535, a count wrapped below zero). The route itself closes with
-# no overflow, and its functional paths read -29.0 ps at SS with the slice
-# scan inputs set aside (runs/clean_build_j.rst, section 4), so the stage
-# now keeps the route as it is and leaves repair to the round after detailed
-# routing, which times extracted wires. Routing without -resistance_aware
-# read -390.0 ps instead, so the critical nets keep it. The reports below set
-# the slice scan inputs aside, as the repair round does (set_repair_exceptions
-# in common.tcl gives the reason).
+# The route is kept as it closes, and repair waits for the round after
+# detailed routing, which times extracted wires: on the repaired RTL the
+# router stopped every repair on the global route's wires in its first
+# buffers, on a net that the repair had just made (GRT-0183), and the
+# functional paths of the route itself read -29.0 ps at SS
+# (runs/clean_build_j.rst, sections 4 and 5). Without -resistance_aware the
+# same route read -390.0 ps. The reports below set the slice scan inputs
+# aside, as the repair round does (set_repair_exceptions gives the reason).
 set_repair_exceptions
 
 # ------------------------------------------------------------------------------
