@@ -141,6 +141,7 @@ clean build J, slice rd 2   0ac111f repair, route      -2.8     -6.1     +11.1  
 slice sign-off J4           d48e0de sign-off           +2.8     0        +9.0      0        0   4,838      clean_build_j
 clean build J, top GRT      d48e0de global route       -120.4   -46,675  n/a       0        n/a n/a        clean_build_j
 clean build J, top GRT 2    0023712 global route       -69.6    n/a      +3.8      0        n/a n/a        clean_build_j
+clean build J, top round    e478173 repair, route      -16.4    -19.8    +2.5      0        0   n/a        clean_build_j
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
@@ -344,3 +345,5 @@ and slew, J4 on the record check alone. The top stopped at global route.
 The second top row is the same build continued at 0023712 (top redone from
 placement), its route before the repair that stopped it (GRT-0183); its
 WNS is over all paths of the flow SDC, -29.0 ps over the functional ones.
+The round row is the extraction after the top's repair round at e478173,
+before the touch-up, whose routing was stopped unfinished.

@@ -177,5 +177,24 @@ route without ``-resistance_aware``              -390.0 ps (FF hold -12.9 ps) st
 Commit e478173 therefore takes the repair out of the global-route stage:
 the route is kept as it closes, and repair waits for the round after
 detailed routing, which times extracted wires. The build was continued at
-e478173 from 15:38. At the time of this record it had not reached detailed
-routing, so no routed figure of the repaired RTL's top exists yet.
+e478173 from 15:38 and stopped by hand at 17:25, in the detailed routing of
+the touch-up (``5_4_electrical``). Its global route read -29.0 ps at SS and
++3.8 ps of hold at FF with no overflow; detailed routing ended with 0
+violations at 16:20. The round's and the touch-up's own lines, at SS on the
+flow SDC, were::
+
+    eco_before         setup  -172.2 ps  tns -11009.8 ps  hold    3.1 ps  slew misses 261  cap misses 0
+    eco_rebuilt        setup   -83.5 ps  tns -11154.4 ps  hold    0.4 ps  slew misses 209  cap misses 0
+    eco_flavours       setup    15.1 ps  tns      0.0 ps  hold    0.4 ps  slew misses 65  cap misses 0
+    eco_repaired       setup    15.1 ps  tns      0.0 ps  hold   10.0 ps  slew misses 65  cap misses 0
+    electrical_before  setup   -16.4 ps  tns    -19.8 ps  hold    2.5 ps  slew misses 63  cap misses 0
+    electrical_repaired setup    10.3 ps  tns      0.0 ps  hold    5.7 ps  slew misses 22  cap misses 0
+
+The round added 655 cells. Before it, the worst path was the scan input
+``scan_in[64]`` (-172.2 ps), then the dispatch register's bus copies into
+the steering registers (``bus_tag_d1[36]`` to ``u_steer_6.op_q[152]``,
+-83.5 ps). After the round's routing, its extraction read -16.4 ps, and
+most slew misses were slice ``wr_op`` inputs against their 50 ps limit.
+``isq_top_route_j.png`` draws the routed top after the round
+(``5_3_eco.odb``). The touch-up's routing, the swap, fill, stream and
+sign-off were not reached.

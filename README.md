@@ -88,9 +88,11 @@ GRT-0228. Since 0023712 the top's flow SDC gives `scan_en` and `test_mode`
 four clk periods of setup, as the slice's does, and since e478173 the
 global-route stage keeps its route without repair, since the router stopped
 every repair there with GRT-0183 (`runs/clean_build_j.rst`, sections 4 and
-5). On the build continued at 0023712 the global route had no overflow and
-read -29.0 ps at SS on its functional paths; the top has not yet been routed
-in detail on the repaired RTL.
+5). On the build continued at 0023712 and e478173 the global route had no overflow and
+read -29.0 ps at SS on its functional paths, detailed routing ended clean,
+and the repair round's own extraction read -16.4 ps before the touch-up,
+whose routing was stopped unfinished (`runs/clean_build_j.rst`, section 5;
+`runs/isq_top_route_j.png`).
 No top sign-off, flat timing, combined drop or hand-off has been run on the
 repaired RTL, and no release run.
 
