@@ -181,7 +181,16 @@ A net that the round routes again can come out longer than the wire it was
 judged on. The electrical touch-up (``ELECTRICAL_ONLY`` in
 ``flow/top/eco.tcl``) therefore extracts the round's result in a session of
 its own and repairs only slew and capacitance on it, and routes as the round
-does. It writes its input unchanged when nothing misses.
+does. It gives the driver of each pin over its limit, and of each slice
+data input over 45 ps (the slice's views allow 50 ps), the next drive
+strength, pass by pass. The slices block M1 to M7, so a net between two
+channels runs down one, along the spine and up the other, up to four times
+its straight length on M2 and M3, and no drive strength mends it. Each net
+still over a limit whose driver is a port or at its largest size, or whose
+worst load is over 400 ps, is therefore split: its farther half of loads
+goes to a chain of BUFx4f buffers at most 50 um apart along that path
+(``split_long_nets`` in ``flow/top/eco_timing.tcl``). It writes its input
+unchanged when nothing misses.
 The flavour swap (``flow/top/eco_swap.tcl``) then extracts the touch-up's
 result and swaps RVT cells on paths within 10 ps of a setup miss at SS to
 the LVT cell of the same footprint, which needs no placement or routing.

@@ -27,8 +27,10 @@
 #
 # The electrical touch-up, on the round's own routed and extracted result,
 # repairs slew and capacitance, gives a larger drive to the driver of any net
-# that repair_design leaves over a slew limit, repairs hold, and makes a last
-# flavour pass, which moves no wire.
+# that repair_design leaves over a slew limit, splits with a chain of buffers
+# each net still over a limit whose driver has no larger size
+# (eco_timing.tcl), repairs hold, and makes a last flavour pass, which moves
+# no wire.
 #
 # The routed database is extracted in a session of its own (EXTRACT set),
 # since extraction drops the router's patches from the database it reads.
@@ -183,6 +185,9 @@ if {!$electrical_only} {
     repair_timing -hold -hold_margin $hold_margin
 } else {
     upsize_slew_drivers 3
+    if {[split_long_nets $reports/electrical_split.txt]} {
+        read_round_parasitics
+    }
     swap_flavours $electrical_flavour_margin $eco_flavour_passes
     read_round_parasitics
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]

@@ -202,11 +202,37 @@ proc slew_violators {file_name} {
     return [lsort -unique $pins]
 }
 
+# The touch-up's own route can still leave a slice data input over the 50 ps
+# of the slice's view: u_slice_0/wr_op[38] read 51.7 ps behind an INVx2 that
+# the touch-up had upsized on its estimate (clean build J, e478173). So each
+# slice data input over slice_slew_target, a tenth under that limit, counts
+# as a miss here too.
+set slice_slew_target 45.0
+
+proc slice_pins_over_target {} {
+    global slice_slew_target
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"
+                || [[$iterm getMTerm] getName] eq "clk"} { continue }
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1 && [get_property $pin slew_max] > $slice_slew_target} {
+                lappend pins $name
+            }
+        }
+    }
+    return $pins
+}
+
 proc upsize_slew_drivers {max_passes} {
     global reports
     set total 0
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
-        set pins [slew_violators $reports/electrical_slew_pass_$pass.txt]
+        set pins [lsort -unique [concat [slew_violators $reports/electrical_slew_pass_$pass.txt] \
+                                     [slice_pins_over_target]]]
         if {[llength $pins] == 0} { break }
         set resized 0
         set seen [dict create]
@@ -232,4 +258,181 @@ proc upsize_slew_drivers {max_passes} {
         if {$resized == 0} { break }
     }
     return $total
+}
+
+# ------------------------------------------------------------------------------
+# Long nets that no drive strength mends
+# ------------------------------------------------------------------------------
+
+# The slices block M1 to M7 over their whole outline, so a net between two
+# channels runs down one channel, along the spine and up the other. In the
+# touch-up of clean build J (e478173), net4317, from a buffer in the east
+# channel to another 80 um west of it in the middle channel, both near the
+# north edge, had about 300 um of wire on M2 and M3, and the snapshot
+# registers' scan enables behind it read 593 ps of slew against the kit's
+# 320 ps, with both buffers upsized to BUFx16f, the largest. repair_design
+# times its own straight estimate of such a net and leaves it, and a larger
+# driver does not mend it: the scan output net of scan_out_buffer_72 read
+# 474 ps from a BUFx3 and from a BUFx8 alike. Each net that still breaks a
+# slew limit after the upsizing passes, and whose driver is a port, has no
+# larger size, or leaves a load over split_slew, is split: its loads at or
+# beyond the median distance from the driver go to a chain of buffers laid
+# at most split_step um apart along the path that the router must take,
+# from the driver along its channel to the middle of the spine, along the
+# spine and up or down the loads' channel to their centroid, where the last
+# buffer sits. A net whose loads are within split_step of its driver is left
+# to the report.
+set split_step   50.0
+set split_slew   400.0
+set split_buffer BUFx4f_ASAP7_75t_R
+
+proc pin_xy {object} {
+    global dbu
+    if {[string match *dbBTerm $object]} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    lassign [$object getAvgXY] found x y
+    if {!$found} {
+        lassign [[$object getInst] getLocation] x y
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The middle of the spine, between the two rows of slices
+proc spine_y {} {
+    global dbu
+    set block [ord::get_db_block]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0}]
+    set south {}
+    set north {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        if {([$box yMin] + [$box yMax]) / 2.0 < $middle} {
+            lappend south [$box yMax]
+        } else {
+            lappend north [$box yMin]
+        }
+    }
+    if {![llength $south] || ![llength $north]} {
+        error "split: no spine between two rows of slices"
+    }
+    return [expr {([tcl::mathfunc::max {*}$south] + [tcl::mathfunc::min {*}$north]) / 2.0 / $dbu}]
+}
+
+# Points at distances step, 2 step, ... along a path of corners, the last
+# one at its end
+proc path_points {corners step} {
+    set legs {}
+    set length 0.0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        lappend legs [list $a $b $leg]
+        set length [expr {$length + $leg}]
+    }
+    set count [expr {int(ceil($length / $step))}]
+    set points {}
+    for {set k 1} {$k <= $count} {incr k} {
+        set at [expr {$length * $k / $count}]
+        foreach leg $legs {
+            lassign $leg a b size
+            if {$at <= $size + 1e-6 || $leg eq [lindex $legs end]} {
+                set f [expr {$size > 0 ? min(1.0, $at / $size) : 1.0}]
+                lappend points [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $f}] \
+                                    [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $f}]]
+                break
+            }
+            set at [expr {$at - $size}]
+        }
+    }
+    return [list $length $points]
+}
+
+proc split_long_nets {file_name} {
+    global split_step split_slew split_buffer
+    set block [ord::get_db_block]
+    set spine [spine_y]
+    set worst [dict create]
+    foreach name [slew_violators $file_name] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} { continue }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+            dict set worst $net $slew
+        }
+    }
+    set added 0
+    foreach name [lsort [dict keys $worst]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set port 0
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+            }
+            set port 1
+        } elseif {[in_clock_tree [$driver getInst]]} {
+            continue
+        } elseif {[next_size [[[$driver getInst] getMaster] getName]] ne ""
+                  && [dict get $worst $name] <= $split_slew} {
+            puts "split: $name left to upsizing"
+            continue
+        }
+        if {$driver eq "" || [llength $loads] == 0} { continue }
+        lassign [pin_xy $driver] dx dy
+        set ranked {}
+        foreach iterm $loads {
+            lassign [pin_xy $iterm] x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $far {
+            lassign $entry distance iterm x y
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set cx [expr {$sum_x / [llength $far]}]
+        set cy [expr {$sum_y / [llength $far]}]
+        set corners [list [list $dx $dy] [list $dx $spine] [list $cx $spine] [list $cx $cy]]
+        lassign [path_points $corners $split_step] length points
+        if {$length < $split_step} {
+            puts [format "split: %s, far loads %.1f um from the driver, not split" $name $length]
+            continue
+        }
+        set base split_[regsub -all {[^A-Za-z0-9]} $name _]
+        set load_pins $pins
+        for {set k [llength $points]} {$k >= 1} {incr k -1} {
+            lassign [lindex $points [expr {$k - 1}]] x y
+            if {[llength $load_pins] > 1} {
+                set buffer [insert_buffer -buffer_cell $split_buffer -net $name -load_pins $load_pins \
+                                -location [list $x $y] -buffer_name ${base}_$k]
+            } else {
+                set buffer [insert_buffer -buffer_cell $split_buffer -load_pins $load_pins \
+                                -location [list $x $y] -buffer_name ${base}_$k]
+            }
+            set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
+            incr added
+        }
+        # A net that lost pins would read its old wire from the SPEF again
+        # (see eco.tcl), so it is renamed; a port's net keeps its name.
+        if {!$port} {
+            $net rename ${name}_split
+        }
+        puts [format "split: %s, %d of %d loads to a chain of %d %s over %.1f um" $name [llength $far] \
+                  [llength $loads] [llength $points] $split_buffer $length]
+    }
+    return $added
 }
