@@ -198,3 +198,82 @@ most slew misses were slice ``wr_op`` inputs against their 50 ps limit.
 ``isq_top_route_j.png`` draws the routed top after the round
 (``5_3_eco.odb``). The touch-up's routing, the swap, fill, stream and
 sign-off were not reached.
+
+6 Top at 9cd7421
+================
+
+The build was continued in the same folder at 9cd7421 from 19:58 on
+2026-12-24, with the slice's repair scripts of d48e0de kept as before. The
+top was redone from placement, since d71cc99 changed comments in three of its
+stage scripts. It repeated the stages of section 5 to the figure: global
+route -29.0 ps at SS, the round's and the touch-up's lines as listed there.
+The touch-up's routing ended, and the flavour swap swapped 17 cells to LVT,
+for +11.6 ps at SS, +5.4 ps of hold at FF and +11.3 ps at TT on the flow SDC.
+Fill and stream followed.
+
+Top sign-off was stopped by hand at 23:33, during its DRC and mutant runs.
+By then 24 checks had passed, slack among them (30 of 30 items), and one had
+failed, electrical::
+
+    fail slew/func/SS: 25 pins over; worst load_slew4194/A 0.593 ns (at most 0.32), u_csr.snapshot_q[13]$_DFFE_PP_/SE 0.5927 ns (at most 0.32)
+
+The same misses stood in every mode and corner. All but three are on the
+scan enable and test mode trees and on two scan data nets; the three others
+are slice data inputs (``u_slice_0/wr_op[38]`` at 51.7 ps against the
+slice view's 50 ps). The tree nets run between two channels, which the
+router must reach along the spine, since the slices block M1 to M7:
+``net4317``, from a buffer in the east channel to one in the middle channel
+80 um west, both near the north edge, had about 300 um of wire on M2 and
+M3. The touch-up had upsized both to BUFx16f, the largest, and
+``repair_design``, which times a straight estimate, left them. Before
+e478173 the global route's repair timed these nets on the global route's
+wires.
+
+A trial of the touch-up's repair on the round's database and extraction
+(4 threads, no routing) with the change below left no slew miss on its
+estimates. The change (65f3e18) gives the touch-up two
+steps, in ``flow/top/eco_timing.tcl``:
+
+- a slice data input over 45 ps counts as a miss for the upsizing passes,
+  a tenth inside the view's 50 ps, which the touch-up's own route had eaten;
+- each net still over a limit after the upsizing passes whose driver is a
+  port or at its largest size, or whose worst load is over 400 ps, is split:
+  its farther half of loads goes to a chain of BUFx4f buffers at most 50 um
+  apart along the path through the spine. On the round's result it split
+  six nets (``net4317``, ``net4279``, ``test_mode``, ``net4197``, the scan
+  data nets ``eco_net_129`` and ``net17145``) with 41 buffers.
+
+8 Slice Utilization
+===================
+
+The specification asks for a tile at 52% utilization net of its keep-out,
+and ``scripts/check_floorplan.py`` holds the slice to 0.52 within 0.04. Run
+by hand on the routed slice of this build (``final.odb``, slice at d48e0de)
+on 2026-12-24, it fails on that item alone::
+
+    utilization net of keep-out  0.570 (4877/8554 um2)    FAIL  (0.52 within 0.04)
+
+Release 1.0.1 routed the slice at 0.512 (4,381 of 8,554 um2). The check of
+``make signoff`` and CI reads the placed slice and adds the 4% clock-tree
+allowance, and it passes. The miss is listed in ``signoff/pending``
+(``slice-utilization``) and in the README's table of targets.
+
+``scripts/cell_area.tcl`` on the same database (``slice_cell_area_j.txt``)
+gives 4,876.9 um2 of cells without fill, of which 1,041.5 um2 are scan
+flops and 998.0 um2 buffers: 234.3 um2 from placement repair, 199.4 um2
+from rebuffering for setup, 225.7 um2 in the broadcast trees and 120.0 um2
+of hold buffers, 1,183 of whose loads are scan inputs. Synthesis grew from
+3,335 to 3,695 um2 with the repairs (section 1), and the rest follows the
+larger netlist through scan, repair and the trees.
+
+Attempts, both on 2026-12-24:
+
+- ``repair_timing -recover_power 100`` (the resizer's downsizing of cells
+  with slack) on ``final.odb`` at SS, once on its extraction and once on
+  placement estimates, 4 threads each: both stopped with a segmentation
+  fault in the first iteration, so no area figure came out of it.
+- An outline derived again at 52% from the repaired netlist, as the
+  specification derives it in section 9.1, was not made: it needs both
+  levels laid out again, and the locked outline goals (slice die area 9,000
+  to 9,093 um2, top die at most 94,330 um2) changed to match, which a
+  project file cannot do.

@@ -3,19 +3,19 @@ isq_slice,bench_issue_latency,7
 isq_slice,bench_ops_per_cycle,6.0019
 isq_slice,bench_window_end_ns,2571.32
 isq_slice,bench_window_start_ns,101.725
-isq_slice,cell_area_um2,4342.04
+isq_slice,cell_area_um2,4838.3
 isq_slice,core_area_um2,8673.35
 isq_slice,die_area_um2,9092.32
 isq_slice,excepted_endpoints,0
 isq_slice,exceptions,4
-isq_slice,hold_slack_ns,0.007078
+isq_slice,hold_slack_ns,0.00895
 isq_slice,period_ns,1.176
-isq_slice,power_mw,12.3496
-isq_slice,setup_slack_ns,0.005833
+isq_slice,power_mw,13.916
+isq_slice,setup_slack_ns,0.002822
 isq_slice,slice_aspect,1.6092
-isq_slice,synth_cells,24448
-isq_slice,timed_endpoints,10828
-isq_slice,wire_length_um,249385
+isq_slice,synth_cells,27220
+isq_slice,timed_endpoints,11564
+isq_slice,wire_length_um,273891
 isq_top,bench_issue_latency,7
 isq_top,bench_ops_per_cycle,6.0019
 isq_top,bench_window_end_ns,2571.32
