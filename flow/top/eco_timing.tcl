@@ -202,37 +202,11 @@ proc slew_violators {file_name} {
     return [lsort -unique $pins]
 }
 
-# The touch-up's own route can still leave a slice data input over the 50 ps
-# of the slice's view: u_slice_0/wr_op[38] read 51.7 ps behind an INVx2 that
-# the touch-up had upsized on its estimate (clean build J, e478173). So each
-# slice data input over slice_slew_target, a tenth under that limit, counts
-# as a miss here too.
-set slice_slew_target 45.0
-
-proc slice_pins_over_target {} {
-    global slice_slew_target
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} { continue }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"
-                || [[$iterm getMTerm] getName] eq "clk"} { continue }
-            set name [$inst getName]/[[$iterm getMTerm] getName]
-            set pin [get_pins -quiet $name]
-            if {[llength $pin] == 1 && [get_property $pin slew_max] > $slice_slew_target} {
-                lappend pins $name
-            }
-        }
-    }
-    return $pins
-}
-
 proc upsize_slew_drivers {max_passes} {
     global reports
     set total 0
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
-        set pins [lsort -unique [concat [slew_violators $reports/electrical_slew_pass_$pass.txt] \
-                                     [slice_pins_over_target]]]
+        set pins [slew_violators $reports/electrical_slew_pass_$pass.txt]
         if {[llength $pins] == 0} { break }
         set resized 0
         set seen [dict create]
@@ -267,24 +241,33 @@ proc upsize_slew_drivers {max_passes} {
 # The slices block M1 to M7 over their whole outline, so a net between two
 # channels runs down one channel, along the spine and up the other. In the
 # touch-up of clean build J (e478173), net4317, from a buffer in the east
-# channel to another 80 um west of it in the middle channel, both near the
+# channel to two loads 80 um west of it in the middle channel, all near the
 # north edge, had about 300 um of wire on M2 and M3, and the snapshot
 # registers' scan enables behind it read 593 ps of slew against the kit's
-# 320 ps, with both buffers upsized to BUFx16f, the largest. repair_design
+# 320 ps, with the buffers upsized to BUFx16f, the largest. repair_design
 # times its own straight estimate of such a net and leaves it, and a larger
 # driver does not mend it: the scan output net of scan_out_buffer_72 read
 # 474 ps from a BUFx3 and from a BUFx8 alike. Each net that still breaks a
 # slew limit after the upsizing passes, and whose driver is a port, has no
-# larger size, or leaves a load over split_slew, is split: its loads at or
-# beyond the median distance from the driver go to a chain of buffers laid
-# at most split_step um apart along the path that the router must take,
-# from the driver along its channel to the middle of the spine, along the
-# spine and up or down the loads' channel to their centroid, where the last
-# buffer sits. A net whose loads are within split_step of its driver is left
-# to the report.
-set split_step   50.0
-set split_slew   400.0
-set split_buffer BUFx4f_ASAP7_75t_R
+# larger size, or leaves a load over split_slew, is split: its loads more
+# than split_step um from the driver go to a chain of buffers laid at most
+# split_step um apart along the path that the router must take, from the
+# driver along its channel to the middle of the spine, along the spine and
+# up or down the loads' channel to their centroid (straight along the spine
+# when both ends lie in it), where the last buffer sits; the last buffer's own net is split again in the same way if its
+# loads spread farther than split_step from it.
+#
+# A slice data input can also miss the 50 ps of the slice's view behind a
+# driver whose own input is slow: u_slice_0/wr_op[38] read 51.7 ps behind an
+# INVx2 fed over 68 um from u_steer_0.op_q[38], and 58.4 ps once the INV was
+# upsized to INVx4, whose input then read 378 ps. The net into the driver of
+# each slice data input over slice_slew_target, a tenth inside the limit,
+# whose input is over slow_input, is split in the same way.
+set split_step        50.0
+set split_slew        400.0
+set split_buffer      BUFx4f_ASAP7_75t_R
+set slice_slew_target 45.0
+set slow_input        150.0
 
 proc pin_xy {object} {
     global dbu
@@ -299,7 +282,8 @@ proc pin_xy {object} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# The middle of the spine, between the two rows of slices
+# The spine's lower edge, middle and upper edge, between the two rows of
+# slices
 proc spine_y {} {
     global dbu
     set block [ord::get_db_block]
@@ -318,7 +302,9 @@ proc spine_y {} {
     if {![llength $south] || ![llength $north]} {
         error "split: no spine between two rows of slices"
     }
-    return [expr {([tcl::mathfunc::max {*}$south] + [tcl::mathfunc::min {*}$north]) / 2.0 / $dbu}]
+    set low  [expr {[tcl::mathfunc::max {*}$south] / double($dbu)}]
+    set high [expr {[tcl::mathfunc::min {*}$north] / double($dbu)}]
+    return [list $low [expr {($low + $high) / 2.0}] $high]
 }
 
 # Points at distances step, 2 step, ... along a path of corners, the last
@@ -349,8 +335,112 @@ proc path_points {corners step} {
     return [list $length $points]
 }
 
+# Nets into the drivers of slice data inputs over slice_slew_target, where
+# the driver's own input is over slow_input
+proc slow_slice_feeds {} {
+    global slice_slew_target slow_input
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"
+                || [[$iterm getMTerm] getName] eq "clk"} { continue }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1 || [get_property $pin slew_max] <= $slice_slew_target} { continue }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} { continue }
+            foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+                if {[get_property $input slew_max] > $slow_input} {
+                    lappend nets [get_full_name [get_nets -of_objects $input]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Splits one net; returns the number of buffers added
+proc split_net {name spine depth} {
+    global split_step split_buffer
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set port 0
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+        }
+        set port 1
+    }
+    if {$driver eq "" || [llength $loads] == 0} { return 0 }
+    lassign [pin_xy $driver] dx dy
+    set far {}
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] x y
+        if {abs($x - $dx) + abs($y - $dy) > $split_step} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} {
+        puts [format "split: %s, every load within %.1f um of the driver, not split" $name $split_step]
+        return 0
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+        lassign $entry iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {$sum_x / [llength $far]}]
+    set cy [expr {$sum_y / [llength $far]}]
+    # A net with both ends in the spine runs straight along it.
+    lassign $spine low middle high
+    if {$dy >= $low && $dy <= $high && $cy >= $low && $cy <= $high} {
+        set corners [list [list $dx $dy] [list $cx $dy] [list $cx $cy]]
+    } else {
+        set corners [list [list $dx $dy] [list $dx $middle] [list $cx $middle] [list $cx $cy]]
+    }
+    lassign [path_points $corners $split_step] length points
+    set base split[string repeat _ $depth]_[regsub -all {[^A-Za-z0-9]} $name _]
+    set load_pins $pins
+    set last ""
+    for {set k [llength $points]} {$k >= 1} {incr k -1} {
+        lassign [lindex $points [expr {$k - 1}]] x y
+        if {[llength $load_pins] > 1} {
+            set buffer [insert_buffer -buffer_cell $split_buffer -net $name -load_pins $load_pins \
+                            -location [list $x $y] -buffer_name ${base}_$k]
+        } else {
+            set buffer [insert_buffer -buffer_cell $split_buffer -load_pins $load_pins \
+                            -location [list $x $y] -buffer_name ${base}_$k]
+        }
+        if {$last eq ""} { set last $buffer }
+        set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    # A net that lost pins would read its old wire from the SPEF again
+    # (see eco.tcl), so it is renamed; a port's net keeps its name.
+    if {!$port} {
+        $net rename ${name}_split
+    }
+    puts [format "split: %s, %d of %d loads to a chain of %d %s over %.1f um" $name [llength $far] \
+              [llength $loads] [llength $points] $split_buffer $length]
+    set added [llength $points]
+    if {$depth < 2 && [llength $far] > 1} {
+        set out [get_full_name [get_nets -of_objects [get_pins -of_objects $last -filter "direction == output"]]]
+        incr added [split_net $out $spine [expr {$depth + 1}]]
+    }
+    return $added
+}
+
 proc split_long_nets {file_name} {
-    global split_step split_slew split_buffer
+    global split_slew
     set block [ord::get_db_block]
     set spine [spine_y]
     set worst [dict create]
@@ -363,76 +453,23 @@ proc split_long_nets {file_name} {
             dict set worst $net $slew
         }
     }
+    set feeds [slow_slice_feeds]
     set added 0
-    foreach name [lsort [dict keys $worst]] {
+    foreach name [lsort -unique [concat [dict keys $worst] $feeds]] {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
         set driver ""
-        set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
-        set port 0
-        if {$driver eq ""} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
-            }
-            set port 1
-        } elseif {[in_clock_tree [$driver getInst]]} {
-            continue
-        } elseif {[next_size [[[$driver getInst] getMaster] getName]] ne ""
-                  && [dict get $worst $name] <= $split_slew} {
+        if {$driver ne "" && [in_clock_tree [$driver getInst]]} { continue }
+        if {$driver ne "" && $name ni $feeds
+            && [next_size [[[$driver getInst] getMaster] getName]] ne ""
+            && [dict get $worst $name] <= $split_slew} {
             puts "split: $name left to upsizing"
             continue
         }
-        if {$driver eq "" || [llength $loads] == 0} { continue }
-        lassign [pin_xy $driver] dx dy
-        set ranked {}
-        foreach iterm $loads {
-            lassign [pin_xy $iterm] x y
-            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
-        }
-        set ranked [lsort -real -index 0 $ranked]
-        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-        set pins {}
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach entry $far {
-            lassign $entry distance iterm x y
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set cx [expr {$sum_x / [llength $far]}]
-        set cy [expr {$sum_y / [llength $far]}]
-        set corners [list [list $dx $dy] [list $dx $spine] [list $cx $spine] [list $cx $cy]]
-        lassign [path_points $corners $split_step] length points
-        if {$length < $split_step} {
-            puts [format "split: %s, far loads %.1f um from the driver, not split" $name $length]
-            continue
-        }
-        set base split_[regsub -all {[^A-Za-z0-9]} $name _]
-        set load_pins $pins
-        for {set k [llength $points]} {$k >= 1} {incr k -1} {
-            lassign [lindex $points [expr {$k - 1}]] x y
-            if {[llength $load_pins] > 1} {
-                set buffer [insert_buffer -buffer_cell $split_buffer -net $name -load_pins $load_pins \
-                                -location [list $x $y] -buffer_name ${base}_$k]
-            } else {
-                set buffer [insert_buffer -buffer_cell $split_buffer -load_pins $load_pins \
-                                -location [list $x $y] -buffer_name ${base}_$k]
-            }
-            set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
-            incr added
-        }
-        # A net that lost pins would read its old wire from the SPEF again
-        # (see eco.tcl), so it is renamed; a port's net keeps its name.
-        if {!$port} {
-            $net rename ${name}_split
-        }
-        puts [format "split: %s, %d of %d loads to a chain of %d %s over %.1f um" $name [llength $far] \
-                  [llength $loads] [llength $points] $split_buffer $length]
+        incr added [split_net $name $spine 0]
     }
     return $added
 }
