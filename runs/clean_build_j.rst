@@ -202,7 +202,7 @@ sign-off were not reached.
 6 Top at 9cd7421
 ================
 
-The build was continued in the same folder at 9cd7421 from 19:58 on
+The build was continued in the same folder at 9cd7421 from 19:48 on
 2026-12-24, with the slice's repair scripts of d48e0de kept as before. The
 top was redone from placement, since d71cc99 changed comments in three of its
 stage scripts. It repeated the stages of section 5 to the figure: global
@@ -211,7 +211,7 @@ The touch-up's routing ended, and the flavour swap swapped 17 cells to LVT,
 for +11.6 ps at SS, +5.4 ps of hold at FF and +11.3 ps at TT on the flow SDC.
 Fill and stream followed.
 
-Top sign-off was stopped by hand at 23:33, during its DRC and mutant runs.
+Top sign-off was stopped by hand at 22:11, during its DRC and mutant runs.
 By then 24 checks had passed, slack among them (30 of 30 items), and one had
 failed, electrical::
 
@@ -242,6 +242,38 @@ steps, in ``flow/top/eco_timing.tcl``:
   apart along the path through the spine. On the round's result it split
   six nets (``net4317``, ``net4279``, ``test_mode``, ``net4197``, the scan
   data nets ``eco_net_129`` and ``net17145``) with 41 buffers.
+
+7 Top at 65f3e18 and 23366c3
+============================
+
+The build was continued with the files of 65f3e18 from 22:11; the round was
+redone, since its script changed, and gave the figures of section 5 again.
+The touch-up split six nets with 41 buffers and read, on its estimates::
+
+    electrical_repaired setup    10.3 ps  tns      0.0 ps  hold    5.7 ps  slew misses 0  cap misses 0
+
+The swap swapped 21 cells to LVT (+10.7 ps at SS, +5.4 ps of hold at FF on
+the flow SDC). The swapped database, read by hand on the touch-up's
+extraction with the functional SDC at SS, still had nine pins over their
+limit: ``u_csr.snapshot_q[31]/SE`` at 455.9 ps, ``wire4279/A`` at 442.1 ps,
+``u_reset_sync.stage1_q/SI`` at 381.8 ps, ``_29446_/A`` at 377.7 ps and
+``u_slice_0/wr_op[38]`` at 58.4 ps among them. The split had moved the
+farther half of each net's loads, but both loads of ``net4317`` lay 80 um
+from its driver, and the one left behind, ``wire4279/A``, stayed on the long
+wire. The snapshot scan enables spread 80 um from the end of their chain.
+And the 45 ps target had upsized ``_29446_``, the INV before
+``u_slice_0/wr_op[38]``, to INVx4, whose input, fed over 68 um from
+``u_steer_0.op_q[38]``, then slowed to 378 ps, so that the slice input read
+58.4 ps where it had read 51.7 ps. The top sign-off begun by the make was
+stopped, and 23366c3 changes the split: every load more than 50 um from the
+driver goes to the chain, the chain's last buffer is split again when its
+loads spread farther than that, a chain between two points of the spine
+runs straight along it, and the net into the driver of each slice input over
+45 ps whose own input is over 150 ps is split instead of the driver being
+upsized. A trial of the touch-up's repair on the round's database (6 threads,
+no routing) split 21 nets with 65 buffers, and the worst setup slack into the
+slice ``wr_op`` inputs stayed at +30.7 ps. The build was continued at
+23366c3 from 23:38.
 
 8 Slice Utilization
 ===================

@@ -50,7 +50,7 @@ cases. Runs are listed in `runs/README.rst`.
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice release run 1.0.1, storm run |
 | Slice size | about 24,000 cells | 24,448 synthesized, 31,406 routed (taps included) | slice release run 1.0.1, `scripts/check_floorplan.py` on the routed slice of clean build I |
 | Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 16,458 synthesized; 24,907 routed besides the slices, taps and fill (`doc/top_backend.rst`, section 5) | top synthesis and `make top-cells` in clean build I |
-| Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.2% routed (4,381 of 8,554 um2) | `scripts/check_floorplan.py` on the routed slice of clean build I |
+| Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); 51.2% routed (4,381 of 8,554 um2). Repaired RTL (clean build J): **miss**, 57.0% routed (4,877 of 8,554 um2), `slice-utilization` in `signoff/pending` | `scripts/check_floorplan.py` on the routed slice of clean build I, and by hand on that of clean build J (`runs/clean_build_j.rst`, section 8) |
 | Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | `make top-check` on the routed top of clean build I |
 | Slice clock-pin slew | at most 60 ps at TT | 54.8 ps | slice release run 1.0.1 |
 | Top clock-pin slew | at most 60 ps at TT | 40.6 ps | top release run 1.0.1 |
@@ -78,30 +78,30 @@ The RTL is frozen at commit d4de672 (specification, section 11). It differs
 from release 1.0.1's by the repairs of design review findings 17 and 18.
 
 Open, each with a row in `signoff/pending`: the layout of the repaired RTL
-at the top level, and the slice's record check. In clean build J (slice
-sign-off at d48e0de) the slice passed every sign-off check but the record
-check, which compares with the figures of release 1.0.1 (setup +2.822 ps at
-SS, hold +8.950 ps at FF, 13.92 mW, drop 0.48%, 28 of 30 and 20 of 20
-mutants). The top's global route at d48e0de read -120.4 ps at SS after its
-repair, on scan enable paths that no sign-off mode has, and stopped with
-GRT-0228. Since 0023712 the top's flow SDC gives `scan_en` and `test_mode`
-four clk periods of setup, as the slice's does, and since e478173 the
-global-route stage keeps its route without repair, since the router stopped
-every repair there with GRT-0183 (`runs/clean_build_j.rst`, sections 4 and
-5). On the build continued at 0023712 and e478173 the global route had no overflow and
-read -29.0 ps at SS on its functional paths, detailed routing ended clean,
-and the repair round's own extraction read -16.4 ps before the touch-up,
-whose routing was stopped unfinished (`runs/clean_build_j.rst`, section 5;
-`runs/isq_top_route_j.png`).
-No top sign-off, flat timing, combined drop or hand-off has been run on the
-repaired RTL, and no release run.
+at the top level (`isq_top:*`), and the routed slice's utilization
+(`slice-utilization`), 0.570 net of the keep-out on the frozen outline,
+outside the floorplan rule of 0.52 within 0.04 (`runs/clean_build_j.rst`,
+section 8). The check of `make signoff` and CI reads the placed slice with
+its clock-tree allowance and passes; `scripts/check_floorplan.py` run by
+hand on the routed slice fails on that item alone.
+
+In clean build J the slice passes every sign-off check, and its record run
+(slice at d48e0de) wrote its figures to `runs/signoff.csv`: setup +2.822 ps
+at SS, hold +8.950 ps at FF, 13.92 mW, cell area 4,838.3 um2. The top's
+flow SDC gives `scan_en` and `test_mode` four clk periods of setup since
+0023712, as the slice's does, and the global-route stage keeps its route
+without repair since e478173, since the router stopped every repair there
+with GRT-0183 (`runs/clean_build_j.rst`, sections 4 and 5). Top sign-off of
+the build continued at 9cd7421 failed on slew alone: 25 pins over their
+limit, nearly all on the scan enable and test mode trees, whose wires run
+between two channels through the spine (worst 593 ps against 320 ps). The
+electrical touch-up now splits such nets with chains of buffers along that
+path (65f3e18, 23366c3; `runs/clean_build_j.rst`, sections 6 and 7). No top
+sign-off, flat timing, combined drop or hand-off has passed on the repaired
+RTL yet, and no release run has been made.
 
 Weaknesses noticed and left as they are:
 
-- the repaired slice is routed at 57.0% of the frozen outline net of its
-  keep-out (4,877 of 8,554 um2), above the floorplan rule of 0.52 within
-  0.04, which `scripts/check_floorplan.py` fails on the routed slice; the
-  check of `make signoff` and CI reads the placed slice and passes;
 - the slice's repair round and touch-up time SS and FF in one session,
   which read one path 3.6 ps better at SS than sign-off does; the sign-off
   touch-up (`flow/slice/eco_signoff.tcl`) times SS alone after them, and the
