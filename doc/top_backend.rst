@@ -194,6 +194,10 @@ unchanged when nothing misses.
 The flavour swap (``flow/top/eco_swap.tcl``) then extracts the touch-up's
 result and swaps RVT cells on paths within 10 ps of a setup miss at SS to
 the LVT cell of the same footprint, which needs no placement or routing.
+For a pin still over its slew limit it gives LVT to the RVT driver and to
+the RVT cells feeding that driver, and then SLVT to the LVT cells feeding
+it (not to the driver itself, whose SLVT twin in the kit can give a slower
+edge at SS).
 Every legalization of the top reaches 45 um across and 125 um up, so that a
 buffer that repair put over a slice reaches a channel
 (``runs/clean_rebuild_pass.rst``).
