@@ -142,7 +142,16 @@ slice sign-off J4           d48e0de sign-off           +2.8     0        +9.0   
 clean build J, top GRT      d48e0de global route       -120.4   -46,675  n/a       0        n/a n/a        clean_build_j
 clean build J, top GRT 2    0023712 global route       -69.6    n/a      +3.8      0        n/a n/a        clean_build_j
 clean build J, top round    e478173 repair, route      -16.4    -19.8    +2.5      0        0   n/a        clean_build_j
+clean build J, top round 2  19cfc0b repair, route      +10.1    0        +5.5      0        0   n/a        clean_build_j
+slice record run J          d48e0de sign-off, record   +2.8     0        +9.0      0        0   4,838      clean_build_j
+slice release run J         d48e0de sign-off, release  +2.8     0        +9.0      0        0   4,838      clean_build_j
+top record run J            19cfc0b sign-off, record   +10.1    n/a      +5.5      0        0   4,213      clean_build_j
+top release run J, failed  19cfc0b sign-off, release  +10.1    n/a      +5.5      0        0   4,213      clean_build_j
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
+
+The top release run of clean build J failed on its levels check alone,
+which found the slice's sign-off folder of the build open
+(``clean_build_j.rst``, section 9).
 
 Runs 3 and 4 used the flow of commit dc25688 at 20 and 24 entries, run 5 the
 larger outline allowance of commit 7a5543a, and run 6 the repair margin of

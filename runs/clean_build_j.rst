@@ -275,6 +275,24 @@ no routing) split 21 nets with 65 buffers, and the worst setup slack into the
 slice ``wr_op`` inputs stayed at +30.7 ps. The build was continued at
 23366c3 from 23:38.
 
+The build continued at 23366c3 redid the round (the figures of section 5
+again). The touch-up split 21 nets with 65 buffers and added 108 cells in
+all, read +10.3 ps at SS and +5.6 ps of hold at FF with no slew miss on its
+estimates, and its detailed route ended with 0 violations. Its extraction,
+read by hand with the functional SDC at SS on the swapped database, had two
+pins over their limit, both slice data inputs: ``u_slice_6/wr_op[146]`` at
+50.8 ps behind a BUFx5 in RVT, and ``u_slice_4/wr_op[62]`` at 50.2 ps behind
+an INVx1 in LVT, fed by ``u_steer_4.op_q[62]`` (174.6 ps at the INV's input).
+The make's top sign-off was stopped before it read them. Commit 19cfc0b
+gives the swap stage a slew pass that needs no routing: LVT to the RVT
+driver of such a pin and to the RVT cells feeding it, then SLVT to the LVT
+cells feeding the driver. A trial session on the swapped database read
+52.2 ps with the INV in SLVT and 47.3 ps with its feeding flop in SLVT. The
+build was continued at 19cfc0b from 01:17 on 2026-12-25: the swap gave
+``place12341`` LVT and ``u_steer_4.op_q[62]`` SLVT, swapped nothing for
+setup, and read +10.1 ps at SS and +5.5 ps of hold at FF on the flow SDC
+with no slew or capacitance miss at SS, TT or FF. Fill and stream followed.
+
 8 Slice Utilization
 ===================
 
@@ -309,3 +327,78 @@ Attempts, both on 2026-12-24:
   levels laid out again, and the locked outline goals (slice die area 9,000
   to 9,093 um2, top die at most 94,330 um2) changed to match, which a
   project file cannot do.
+
+9 Sign-off of the Repaired RTL
+==============================
+
+The record and release runs were made from the project's checkout, where the
+lock is compared, with its build folder linked to this build's. The slice's
+record run (22:36 on 2026-12-24, after 55a9ed0's pending row was written)
+wrote the slice's figures to ``runs/signoff.csv`` and failed only on the
+pending row ``isq_slice:record``, under which nothing failed any more, so the
+row was removed. A first slice release run was stopped at 23:38 when
+processes of the stopped make were killed by name and took some of its own
+with them; it was begun again at 00:21 and read::
+
+    SIGNOFF PASS isq_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A top record run begun at 01:07 on the top of 23366c3 was stopped with the
+make at 01:10 (section 7). The top's record run begun at 01:23 on the top
+of 19cfc0b read::
+
+    SIGNOFF PASS isq_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+======================== ==================== ====================
+Figure                   Slice release run    Top record run
+======================== ==================== ====================
+setup, SS                +2.822 ps            +10.133 ps
+hold, FF                 +8.950 ps            +5.490 ps
+shift setup, SS          +8,826.8 ps          +565.5 ps
+storm power, TT          13.92 mW             133.65 mW
+drop, worse rail         0.48% (3.34 mV)      0.85% (5.94 mV)
+clock-pin slew, TT       37.9 ps              46.3 ps
+mutants, all             30 of 30             29 of 30
+mutants, control         20 of 20             20 of 20
+cell area                4,838 um2            4,213 um2
+======================== ==================== ====================
+
+The top's worst setup path is the broadcast from ``u_slice_1`` to
+``u_slice_7``; its ``hclk`` group reads +725.5 ps, from ``hresetn`` to
+``count_select[2]``. The surviving top mutant is mutant 0 of the earlier
+draw, bit 1 of ``write_seen_b`` of ``u_slice_3`` entry 1 held at 0 on a
+write (``rtl_repairs.rst``, section 3).
+
+The project checks of the make continued at 19cfc0b read as follows. That
+make's own sign-off runs read the clone's ``signoff/pending`` and
+``runs/signoff.csv`` of 9cd7421: its slice run was open on the record check
+and its top run failed on it alone (cell area 4,213 against 3,466.8 um2,
+133.65 against 117.76 mW, 21,697 against 16,450 synthesized cells, wire
+529,950 against 469,620 um), so the make exited 1 after every step.
+
+================ ==========================================================
+Check            Result
+================ ==========================================================
+shift simulation 8 of 8 slice chains, 74 of 74 top chains
+four-state       0 unknown bit-cycles, RTL and netlist
+top floorplan    pass, SLVT 1 of 37,587 top cells
+slice floorplan  pass on the placed slice (0.550 with the tree; SLVT 6,219
+                 of 32,250); fails by hand on the routed slice (section 8)
+clock gates      24 of 24, test enable on ``scan_en``
+flat timing      SS func +6.8 ps, FF func hold +5.5 ps, SS shift +565.5 ps,
+                 FF shift hold +5.5 ps, no failing endpoint
+combined drop    1.496% VDD at ``u_slice_0``, 1.222% VSS at ``u_slice_1``;
+                 0.920% and 0.806% next to the keep-outs
+================ ==========================================================
+
+A top release run, begun at 02:10 on the same build, read::
+
+    SIGNOFF FAIL isq_top (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
+
+Its record check passed on the figures that the record run had written. The
+levels check reads the slice's sign-off folder of the build, which then held
+the make's own slice run, open on the clone's older pending rows; a release
+needs the slice's run there to pass. The slice's sign-off was not run again
+into that folder from the project's checkout, for lack of time, so no top
+release run has passed.
+``make handoff``, its checks and ``make ir-results`` were not run on this
+build.

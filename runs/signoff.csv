@@ -20,16 +20,16 @@ isq_top,bench_issue_latency,7
 isq_top,bench_ops_per_cycle,6.0019
 isq_top,bench_window_end_ns,2571.32
 isq_top,bench_window_start_ns,101.725
-isq_top,cell_area_um2,3466.82
+isq_top,cell_area_um2,4213.04
 isq_top,core_area_um2,93626.7
 isq_top,die_area_um2,94329.3
 isq_top,excepted_endpoints,1270
 isq_top,exceptions,21
-isq_top,hold_slack_ns,0.007296
+isq_top,hold_slack_ns,0.00549
 isq_top,max_delays_ns,11.176
 isq_top,period_ns,1.176
-isq_top,power_mw,117.761
-isq_top,setup_slack_ns,0.017296
-isq_top,synth_cells,16450
-isq_top,timed_endpoints,16789
-isq_top,wire_length_um,469618
+isq_top,power_mw,133.649
+isq_top,setup_slack_ns,0.010133
+isq_top,synth_cells,21697
+isq_top,timed_endpoints,16793
+isq_top,wire_length_um,529947
