@@ -271,13 +271,14 @@ loads spread farther than that, a chain between two points of the spine
 runs straight along it, and the net into the driver of each slice input over
 45 ps whose own input is over 150 ps is split instead of the driver being
 upsized. A trial of the touch-up's repair on the round's database (6 threads,
-no routing) split 21 nets with 65 buffers, and the worst setup slack into the
+no routing) split 17 nets with 65 buffers, 11 of them feeds of slice inputs,
+and left five with every load within 50 um; the worst setup slack into the
 slice ``wr_op`` inputs stayed at +30.7 ps. The build was continued at
 23366c3 from 23:38.
 
 The build continued at 23366c3 redid the round (the figures of section 5
-again). The touch-up split 21 nets with 65 buffers and added 108 cells in
-all, read +10.3 ps at SS and +5.6 ps of hold at FF with no slew miss on its
+again). The touch-up split the same 17 nets with 65 buffers and added 108
+cells in all, read +10.3 ps at SS and +5.6 ps of hold at FF with no slew miss on its
 estimates, and its detailed route ended with 0 violations. Its extraction,
 read by hand with the functional SDC at SS on the swapped database, had two
 pins over their limit, both slice data inputs: ``u_slice_6/wr_op[146]`` at

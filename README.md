@@ -159,7 +159,7 @@ Weaknesses noticed and left as they are:
   `u_steer_4.op_q[62]`, so that the slice input it feeds through an INVx1
   meets its 50 ps; a larger INV would need routing, which the swap does
   not do, and the kit's SLVT INVx1 gave a slower edge;
-- the top's touch-up splits 21 nets with 65 BUFx4f (`split_long_nets`),
+- the top's touch-up splits 17 nets with 65 BUFx4f (`split_long_nets`),
   11 of them functional feeds of slice `wr_op` inputs; the slack into the
   slice inputs stayed above +30 ps in the trial (`runs/clean_build_j.rst`,
   section 7), and the chains on the scan enable and test mode trees add
