@@ -18,6 +18,13 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Adds one cell of the given area to the count and area of key in a table.
+proc tally {table_name key area} {
+    upvar $table_name table
+    lassign [expr {[dict exists $table $key] ? [dict get $table $key] : {0 0.0}}] count sum
+    dict set table $key [list [expr {$count + 1}] [expr {$sum + $area}]]
+}
+
 set families [dict create]
 set origins  [dict create]
 set total 0.0
@@ -28,9 +35,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     regsub {_ASAP7_75t_.*$} $name {} base
     regsub {x[0-9p]+f?$} $base {} family
-    if {![dict exists $families $family]} { dict set families $family {0 0.0} }
-    dict set families $family [list [expr {[lindex [dict get $families $family] 0] + 1}] \
-                                    [expr {[lindex [dict get $families $family] 1] + $area}]]
+    tally families $family $area
     if {$family ne "FILLER"} {
         set total [expr {$total + $area}]
     }
@@ -41,10 +46,7 @@ foreach inst [$block getInsts] {
         } else {
             regsub {[0-9_]+$} $prefix {} prefix
         }
-        set key "$family $prefix"
-        if {![dict exists $origins $key]} { dict set origins $key {0 0.0} }
-        dict set origins $key [list [expr {[lindex [dict get $origins $key] 0] + 1}] \
-                                    [expr {[lindex [dict get $origins $key] 1] + $area}]]
+        tally origins "$family $prefix" $area
     }
 }
 
