@@ -174,11 +174,11 @@ clocks run at 100 MHz. The entries' payload clock gates take ``scan_en`` as
 their test enable and are open during shift, and ``rst_n`` resets the core
 directly (section 3.1). A bit shifted into ``scan_in[n]`` appears on
 ``scan_out[n]`` after as many shift edges as chain *n* has flops, inverted
-when that number is odd. A load of the longest chain, of 333 flops, takes 333
-shift cycles (3.33 us). Chain 73 runs on ``hclk`` and the others on
+when that number is odd. A load of the longest chain, of 356 flops, takes 356
+shift cycles (3.56 us). Chain 73 runs on ``hclk`` and the others on
 ``clk``, and no chain mixes the two clocks. In the shift mode the block meets
-every budget of section 1 at 10 ns (worst setup +548.9 ps and worst output
-setup +7.696 ns at SS, top sign-off 5).
+every budget of section 1 at 10 ns (worst setup +565.5 ps and worst output
+setup +8.329 ns at SS, top record run of clean build J).
 
 Both sign-off modes hold ``scan_en`` and ``test_mode`` constant, so no
 sign-off run times a change of either. The slice was placed and repaired with
@@ -203,12 +203,12 @@ through the slice's own ports and holds no top flop.
 ============================== ====== ======== ====== ==========
 Chains                         Clock  Level    Flops  Inverting
 ============================== ====== ======== ====== ==========
-8s, 8s+2, 8s+4, 8s+6           clk    slice    332    no
-8s+1, 8s+3, 8s+5, 8s+7         clk    slice    333    yes
-64, 66, 69                     clk    top      319    yes
-65, 67, 68, 70, 71             clk    top      320    no
-72 (channel registers)         clk    top      250    no
-73                             hclk   top      64     no
+8s, 8s+2, 8s+4, 8s+6           clk    slice    355    yes
+8s+1, 8s+3, 8s+5, 8s+7         clk    slice    356    no
+64 to 70                       clk    top      318    no
+71                             clk    top      319    yes
+72 (channel registers)         clk    top      262    no
+73                             hclk   top      65     yes
 ============================== ====== ======== ====== ==========
 
 ASAP7's scan flop ``SDFHx1`` has only the inverted output QN, and every stage
@@ -217,14 +217,13 @@ polarities are read from the chain lists that the flow writes: the slice's
 ``build/isq_slice/scan_chains.txt``, written by ``flow/slice/scan.py``, and
 the top's ``build/isq_top/reports/scan_chains.txt``, written by
 ``flow/top/scan.py`` at the stitch stage of the top's placement. The lists
-of the third pass on the frozen outline (slice place 8, top place 8) give the
-lengths of the table. Chains 64 to 71 take the top's registers in the spine,
-in eight stripes west to east, and chain 72 the ``clk`` registers that lie in
-the channel of columns 0 and 1, beside its ports. On the first outline the
-shift simulation on the routed databases (slice repair round 4, top repair
-round 1, try 7) shifted all 74 chains end to end with these lengths and
-polarities, and on the frozen outline's routed slice (slice repair round 5)
-and routed top before its repair round (top route 3) it does so again.
+of clean build J, the layout of the RTL at the head
+(``runs/clean_build_j.rst``), give the lengths of the table. Chains 64 to 71
+take the top's registers in the spine, in eight stripes west to east, and
+chain 72 the ``clk`` registers that lie in the channel of columns 0 and 1,
+beside its ports. The shift simulation of that build's ``make signoff``
+(``make shift-sim`` on the routed slice and top) shifted all 74 chains end
+to end with these lengths and polarities.
 
 5 Power
 =======

@@ -29,17 +29,17 @@ the site (0.054 um) and the M3 and M5 tracks, and the height a multiple of
 2.16 um, which holds the rows (0.27 um) and the M4 tracks.
 
 The floorplan stage reports its estimate against the frozen outline, as
-given in the following table.
+given in the following table for the RTL at the head (clean build J).
 
 =========================== ============ ====
 Item                        ENTRIES = 24 Unit
 =========================== ============ ====
-cell area after synthesis   3335         um2
-flops                       2660
-area added by the scan swap 194          um2
-placed estimate (plus 20%)  4235         um2
+cell area after synthesis   3695         um2
+flops                       2844
+area added by the scan swap 207          um2
+placed estimate (plus 20%)  4683         um2
 net core                    8554         um2
-estimated utilization       0.495
+estimated utilization       0.547
 =========================== ============ ====
 
 ``scripts/check_floorplan.py`` holds the utilization to 52% within 4 points.
@@ -103,7 +103,7 @@ flops are split into eight vertical stripes of equal count, west to east. Each
 chain runs north on the west half of its stripe and back south on the east
 half, so that both ends lie near the spine edge. Chain *k* starts at
 ``scan_in[k]`` and ends through a buffer at ``scan_out[k]``. At 24 entries the
-chains hold 332 or 333 flops, under the limit of 400.
+chains hold 355 or 356 flops, under the limit of 400.
 
 6 Broadcast Distribution
 ========================
