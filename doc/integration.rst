@@ -19,9 +19,10 @@ Constraints. This document gives what the block asks of its surroundings.
 The block is built on the frozen outline of the Durgan-ISQ Block
 Specification, section 9.1: slices of 75.168 x 120.960 um on a die of
 325.296 x 289.980 um. The coordinates of sections 5 and 6 are those of that
-outline. The clock insertion of section 2, the storm power of section 5.3
-and the views of section 7 are those of release 1.0.1, clean build I
-(``make signoff`` from an empty build folder at commit 6d4f7ef).
+outline. The clock insertion of section 2, the chains of section 4.2, the
+storm power of section 5.3 and the views of section 7 are those of release
+1.1, clean build K (``make signoff`` from an empty build folder at commit
+7f684a5).
 
 1 Ports and Budgets
 ===================
@@ -82,24 +83,24 @@ Constraints, section 2). The chip needs no phase relation between ``clk`` and
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. A chip register that launches into the block or
 captures from it therefore sees the budgets of section 1 only when its own
-clock arrives with that mean. The insertion delays of clean build I are
+clock arrives with that mean. The insertion delays of clean build K are
 listed in the following table, in ps from the clock pin, for the functional
 mode. The shift mode reads the same.
 
 ========= ============================================ ======= ======= =======
 Clock     Sinks                                        SS      TT      FF
 ========= ============================================ ======= ======= =======
-``clk``   top registers (2,807), mean                  401.8   299.9   243.8
-``clk``   top registers, earliest                      376.6   286.1   232.8
-``clk``   top registers, latest                        418.8   316.8   261.0
-``clk``   slice ``clk`` pins (8), earliest             201.2   149.3   120.7
-``clk``   slice ``clk`` pins, latest                   211.7   161.8   134.7
-``clk``   slice's own insertion, slice timing view     227.2   170.1   137.6
-``clk``   slice registers, pin and view                428.4   319.4   258.3
-          to                                           438.9   331.9   272.3
-``hclk``  top registers (64), mean                     62.0    45.8    37.1
-``hclk``  top registers, earliest                      61.5    45.2    36.6
-``hclk``  top registers, latest                        62.6    46.5    37.9
+``clk``   top registers (2,807), mean                  389.7   289.7   234.2
+``clk``   top registers, earliest                      358.6   271.0   220.4
+``clk``   top registers, latest                        405.8   304.2   249.3
+``clk``   slice ``clk`` pins (8), earliest             193.9   142.6   114.6
+``clk``   slice ``clk`` pins, latest                   199.7   151.1   124.8
+``clk``   slice's own insertion, slice timing view     222.4   165.3   134.3
+``clk``   slice registers, pin and view                416.4   307.9   248.9
+          to                                           422.2   316.4   259.1
+``hclk``  top registers (65), mean                     62.1    45.8    37.1
+``hclk``  top registers, earliest                      61.4    45.2    36.4
+``hclk``  top registers, latest                        62.6    46.3    37.7
 ========= ============================================ ======= ======= =======
 
 Each figure is the midpoint of a pin's early and late arrival, as the
@@ -178,7 +179,7 @@ when that number is odd. A load of the longest chain, of 356 flops, takes 356
 shift cycles (3.56 us). Chain 73 runs on ``hclk`` and the others on
 ``clk``, and no chain mixes the two clocks. In the shift mode the block meets
 every budget of section 1 at 10 ns (worst setup +565.5 ps and worst output
-setup +8.329 ns at SS, top record run of clean build J).
+setup +8.329 ns at SS, top release run of clean build K).
 
 Both sign-off modes hold ``scan_en`` and ``test_mode`` constant, so no
 sign-off run times a change of either. The slice was placed and repaired with
@@ -217,13 +218,12 @@ polarities are read from the chain lists that the flow writes: the slice's
 ``build/isq_slice/scan_chains.txt``, written by ``flow/slice/scan.py``, and
 the top's ``build/isq_top/reports/scan_chains.txt``, written by
 ``flow/top/scan.py`` at the stitch stage of the top's placement. The lists
-of clean build J, the layout of the RTL at the head
-(``runs/clean_build_j.rst``), give the lengths of the table. Chains 64 to 71
-take the top's registers in the spine, in eight stripes west to east, and
-chain 72 the ``clk`` registers that lie in the channel of columns 0 and 1,
-beside its ports. The shift simulation of that build's ``make signoff``
-(``make shift-sim`` on the routed slice and top) shifted all 74 chains end
-to end with these lengths and polarities.
+of clean build K, named at the head of this document, give the lengths of
+the table. Chains 64 to 71 take the top's registers in the spine, in eight
+stripes west to east, and chain 72 the ``clk`` registers that lie in the
+channel of columns 0 and 1, beside its ports. The shift simulation of that
+build's ``make signoff`` (``make shift-sim`` on the routed slice and top)
+shifted all 74 chains end to end with these lengths and polarities.
 
 5 Power
 =======
@@ -321,14 +321,14 @@ ready), in the functional mode at TT, is listed in the following table.
 =============================== =========== ======================================
 Level                           Power (mW)  Run
 =============================== =========== ======================================
-``isq_slice``, each instance    12.35       slice sign-off, clean build I
-``isq_top``, slices included    117.76      top sign-off, clean build I
-``isq_top``, its own cells      18.96       top sign-off, less 98.80 mW
+``isq_slice``, each instance    13.92       slice sign-off, clean build K
+``isq_top``, slices included    133.65      top sign-off, clean build K
+``isq_top``, its own cells      22.32       top sign-off, less 111.33 mW
 =============================== =========== ======================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included. The drop limit of the Durgan-ISQ Block Specification, section
-7, is 3% per rail at 1.25 times this power (147.2 mW). The block's drop
+7, is 3% per rail at 1.25 times this power (167.1 mW). The block's drop
 analysis feeds every bump as an ideal source on the M9 straps under its pad
 (``flow/top/bump_sources.py``). The drop in the package and in the bumps
 themselves therefore lies outside that limit.
@@ -392,14 +392,14 @@ FF) and no arcs from ``hresetn``, whose paths to the outputs are false
 (section 3.2). ``make handoff-top-views-check`` times each view in a
 one-instance wrapper against the routed netlist and SPEF under the same
 budgets, counted from the clock pin. The largest differences on clean build
-I are listed in the following table.
+K are listed in the following table.
 
 ====== ================ ============================================ =========
 Corner Setup and hold   Clock to output                              Bound
 ====== ================ ============================================ =========
-SS     0.000 ps         -0.131 ps at ``iss_op[185]`` fall (longest)  0.132 ps
-TT     0.000 ps         -0.129 ps at ``iss_op[185]`` fall (longest)  0.130 ps
-FF     0.000 ps         -0.129 ps at ``iss_op[185]`` fall (shortest) 0.130 ps
+SS     0.000 ps         -0.156 ps at ``iss_op[261]`` fall (longest)  0.157 ps
+TT     0.000 ps         -0.154 ps at ``iss_op[261]`` fall (longest)  0.155 ps
+FF     0.000 ps         -0.145 ps at ``iss_op[261]`` fall (shortest) 0.146 ps
 ====== ================ ============================================ =========
 
 The setup and hold constraints are written to 0.00001 ps, so their bound is
@@ -412,17 +412,19 @@ and the views have no clock slew index.
 8 Open Items
 ============
 
-Nothing is open in the sign-off of release 1.0.1 (section 2 names the
-build). Flat timing on clean build I reads setup +16.5 ps at SS and hold
-+7.3 ps at FF in the functional mode, and +573.9 and +7.3 ps in the shift
-mode. The slice Liberty views carry the SDC's derates in their setup and
-hold constraints, and the top was repaired and signed off on them.
+Nothing is open in the sign-off of release 1.1 (the head of this document
+names the build) but the slice's utilization, 0.570 net of its keep-out on
+the routed slice against the floorplan rule of 0.52 within 0.04, a listed
+miss of the README. Flat timing on clean build K reads setup +6.8 ps at SS
+and hold +5.5 ps at FF in the functional mode, and +565.5 and +5.5 ps in
+the shift mode. The slice Liberty views carry the SDC's derates in their
+setup and hold constraints, and the top was repaired and signed off on them.
 
 The flat timing margin is the figure to keep in view at chip level. Where a
 budget counts from the clock's mean arrival, a chip-level run on the slice
 views can read the top's paths a few ps better than flat timing, since flat
 timing takes the mean over every register, the slices' included, and the
-slices' registers are clocked 27 to 37 ps after the top's mean at SS
+slices' registers are clocked 27 to 33 ps after the top's mean at SS
 (section 2).
 
 The slice's views were not checked as the top's are. Their clock-to-output
@@ -430,5 +432,5 @@ tables at FF are timed after ``set_load`` on a net already timed on its
 SPEF, which the top's writer found to leave the earlier load in place, and
 they are timed with the derates, which the top then applies again. At SS
 and TT they keep ``write_timing_model``'s arcs, which on the top ran up to
-23.4 ps (SS) and 15.3 ps (TT) longer than the longest path. Flat timing,
-which reads the slices' netlists, passes on clean build I.
+23.6 ps (SS) and 15.3 ps (TT) longer than the longest path. Flat timing,
+which reads the slices' netlists, passes on clean build K.

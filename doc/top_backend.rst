@@ -205,12 +205,12 @@ buffer that repair put over a slice reaches a channel
 5 Cells by Origin
 =================
 
-The top synthesizes to 16,458 cells (16,450 in sign-off's count, which
-leaves out the eight slices), and its routed database holds 31,751 cells
+The top synthesizes to 21,705 cells (21,697 in sign-off's count, which
+leaves out the eight slices), and its routed database holds 37,587 cells
 besides fill, with the taps and without the slices. The cells of the routed
-top of release 1.0.1 (clean build I, commit 6d4f7ef) are listed in the
-following table by the stage that added them, with their area and their
-share of the storm power of the top's sign-off run, at TT. ``make top-cells``
+top of clean build K (named in the README) are listed in the following table
+by the stage that added them, with their area and their share of the storm
+power of the top's sign-off run, at TT. ``make top-cells``
 (``scripts/top_cells.py``) writes the table from the stage databases and
 that run, and fails when a cell has no power figure or the classes do not
 add up to the run's total.
@@ -218,42 +218,40 @@ add up to the run's total.
 =============================================== ======= ========== ==========
 Class                                           Cells   Area (um2) Power (mW)
 =============================================== ======= ========== ==========
-Synthesized logic                               13,004  1,507.9    2.852
-Synthesized registers                           2,871   1,057.1    5.781
+Synthesized logic                               17,691  2,106.6    4.362
+Synthesized registers                           2,872   1,056.1    5.667
 Tie cells                                       74      3.2        0.000
-Port buffers, placement repair and scan stitch  1,160   84.7       0.629
-Clock tree                                      480     73.4       2.592
-Long-wire and repair buffers, global placement  4,566   441.1      6.299
-Long-wire and repair buffers, placement repair  82      6.7        0.044
-Long-wire and repair buffers, after the tree    21      2.1        0.008
-Long-wire and repair buffers, global route      34      6.2        0.036
-Long-wire and repair buffers, repair round      121     21.0       0.231
-Long-wire and repair buffers, touch-up          23      3.3        0.035
-Hold buffers, after the tree                    1,811   184.8      0.404
-Hold buffers, global route                      78      7.9        0.013
-Hold buffers, repair round                      30      3.1        0.004
-Scan path buffers, repair round                 552     64.4       0.036
-Total of the top's own cells                    24,907  3,466.8    18.964
-Slices (each with the 12.35 mW of its own run)  8       72,738.6   98.797
+Port buffers, placement repair and scan stitch  1,161   84.9       0.647
+Clock tree                                      558     79.4       2.634
+Long-wire and repair buffers, global placement  5,657   588.6      8.227
+Long-wire and repair buffers, placement repair  96      7.5        0.046
+Long-wire and repair buffers, after the tree    10      1.1        0.012
+Long-wire and repair buffers, repair round      179     25.6       0.236
+Long-wire and repair buffers, touch-up          105     12.9       0.066
+Hold buffers, after the tree                    1,721   175.6      0.378
+Hold buffers, repair round                      50      5.1        0.007
+Hold buffers, touch-up                          3       0.3        0.001
+Scan path buffers, repair round                 566     66.0       0.038
+Total of the top's own cells                    30,743  4,213.0    22.321
+Slices (each with the 13.92 mW of its own run)  8       72,738.6   111.328
 Taps                                            6,844   199.6      0.000
-Fill                                            555,768 16,063.9   0.000
+Fill                                            531,345 15,317.6   0.000
 =============================================== ======= ========== ==========
 
-The global placer's timing-driven repair adds most of the buffers, 4,566
-cells with a third of the top's own power, on the long nets of the spine
-between the slices. The stages also removed cells: 64 tie cells in the scan
-swap, 437 buffers of synthesis in global placement, 12 in placement repair,
-65 after the tree, 2 at global route and the 162 detour buffers of the scan
+The global placer's timing-driven repair adds most of the buffers, 5,657
+cells with more than a third of the top's own power, on the long nets of the
+spine between the slices. The global route stage adds no cell, since it
+keeps its route without repair. The stages also removed cells: 64 tie cells
+in the scan swap, 996 buffers of synthesis in global placement, 20 in
+placement repair, 45 after the tree and the 140 detour buffers of the scan
 paths that the repair round rebuilds.
 
 The repair round moves 64 long-wire buffers, each the first cell on a scan
 input's net, to stand beside its port as the port buffer of the rebuilt
-path. They are counted above with the stage that added them (58 global
-placement, 6 global route) and take 17.5 um2 and no storm power, since scan
-inputs are constant in the functional mode. They stand at x 243.1 to
-246.6 um and y 283.5 to 288.6 um, 1.2 to 6.4 um below their ports on the
-north edge, and were moved by 0.6 to 166.3 um. These are the 64 cells by
-which the round of clean build G's fourth attempt was said to have added
-more than its third. The round reports the change in its cell count as cells
-added, and the third attempt removed these buffers where the fourth moves
-them.
+path. They are counted above with the stage that added them (all 64 global
+placement) and take 17.1 um2 and no storm power, since scan inputs are
+constant in the functional mode. They stand at x 243.1 to 246.6 um and
+y 283.5 to 288.6 um, 1.2 to 6.4 um below their ports on the north edge, and
+were moved by 0.3 to 147.0 um. The round reports the change in its cell
+count as cells added: 655 in the round of clean build K, the 795 cells of
+the table's repair round rows less the 140 it removed.

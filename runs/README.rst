@@ -146,7 +146,11 @@ clean build J, top round 2  19cfc0b repair, route      +10.1    0        +5.5   
 slice record run J          d48e0de sign-off, record   +2.8     0        +9.0      0        0   4,838      clean_build_j
 slice release run J         d48e0de sign-off, release  +2.8     0        +9.0      0        0   4,838      clean_build_j
 top record run J            19cfc0b sign-off, record   +10.1    n/a      +5.5      0        0   4,213      clean_build_j
-top release run J, failed  19cfc0b sign-off, release  +10.1    n/a      +5.5      0        0   4,213      clean_build_j
+top release run J, failed   19cfc0b sign-off, release  +10.1    n/a      +5.5      0        0   4,213      clean_build_j
+slice sign-off K, make      7f684a5 sign-off           +2.8     0        +9.0      0        0   4,838      clean_build_k
+top sign-off K, make        7f684a5 sign-off           +10.1    n/a      +5.5      0        0   4,213      clean_build_k
+slice release run 1.1       7f684a5 sign-off, release  +2.8     0        +9.0      0        0   4,838      clean_build_k
+top release run 1.1         7f684a5 sign-off, release  +10.1    n/a      +5.5      0        0   4,213      clean_build_k
 =========================== ======= ================== ======== ======== ========= ======== === ========== ==================
 
 The top release run of clean build J failed on its levels check alone,

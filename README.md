@@ -9,73 +9,62 @@ on their own port in every cycle. Configuration registers and event counters
 sit behind AHB-Lite on the fabric clock. The slice `isq_slice` is hardened
 once and placed eight times around the spine of the top `isq_top`.
 
-![Routed top of clean build J (flow at 19cfc0b, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
+![Routed top of clean build K, release 1.1 (commit 7f684a5, drawn by flow/top/image.py from its final.odb): eight slices around the spine, keep-outs in red, M9 straps and bumps](runs/isq_top_route.png)
 
-The RTL of this commit (frozen at d4de672) mends two faults of release 1.0.1
-(design review findings 17 and 18, `runs/rtl_repairs.rst`): a grandparent
-broadcast while its consumer was in flight was never seen, so a chain of
-single-cycle ops sent one per cycle lost a cycle at its third link, and
-COUNT_EN and COUNT_CLEAR crossed to `clk` in separate synchronizers, so the
-counters could count one or two cycles that `CTRL` never allowed.
+Release 1.1 mends two faults of release 1.0.1 (design review findings 17
+and 18, `runs/rtl_repairs.rst`): a grandparent broadcast while its consumer
+was in flight was never seen, so a chain of single-cycle ops sent one per
+cycle lost a cycle at its third link, and COUNT_EN and COUNT_CLEAR crossed
+to `clk` in separate synchronizers, so the counters could count one or two
+cycles that `CTRL` never allowed. Its RTL is frozen at d4de672.
 
-Its layout is clean build J (`runs/clean_build_j.rst`). It began as one
-`make -j2 signoff` from an empty build folder, in a clone of d4de672 under
-`env -i` with its own `HOME`, and was continued in the same folder after
-each flow commit up to 19cfc0b, so that only the stages whose inputs changed
-were redone; no uninterrupted make from an empty folder has been run at
-19cfc0b. The slice's repair stages ran with the scripts of d48e0de; cacf385
-moved their shared procedures into `flow/slice/eco_common.tcl`, and run on
-the build's databases they gave the same instances, masters, places,
-connections, wire lengths and log lines. On the frozen outline of the
+Its layout is clean build K (`runs/clean_build_k.rst`): one uninterrupted
+`make -j2 signoff` from an empty build folder, in a clone of 7f684a5 with
+the shell's environment and its own `HOME`, which ran 4 h 32 min and ended
+with every step and make itself at exit 0. On the frozen outline of the
 specification (section 9.1), a slice of 75.168 x 120.960 um on a die of
-325.296 x 289.980 um, both levels sign off: the slice release run reads
-`SIGNOFF PASS isq_slice: 28 passed`, and the top record run reads
-`SIGNOFF PASS isq_top: 30 passed`, both made from the project's checkout
-on that build, where the lock is compared. A top release run on the same
-build failed on its levels check alone: that check reads the slice's
-sign-off folder of the build, which held the make's own slice run, open on
-the clone's older pending rows. No top release run has passed, so the
-repaired RTL is not a release yet. Shift and
-four-state simulation, the top floorplan check and the clock-gate check of
-the same make pass, and so do flat timing (+6.8 ps at SS, +5.5 ps of hold
-at FF, no failing endpoint) and the combined drop. The routed slice misses the tile's 52%
+325.296 x 289.980 um, both levels sign off. The make's own runs read
+`SIGNOFF PASS isq_slice: 27 passed` and `SIGNOFF PASS isq_top: 30 passed`,
+and the release runs, made from the project's checkout on that build, where
+the lock is compared, read `SIGNOFF PASS isq_slice: 28 passed` and
+`SIGNOFF PASS isq_top: 31 passed`. Shift and four-state simulation, the
+floorplan checks of both levels, the clock-gate check, flat timing (+6.8 ps
+at SS, +5.5 ps of hold at FF, no failing endpoint) and the combined drop of
+the same make pass, and so do `make handoff`, its checks and
+`make ir-results` on that build. The routed slice misses the tile's 52%
 utilization (0.570 net of the keep-out), a miss listed in `signoff/pending`
 and in the table below.
 
-Release 1.0.1 (commit 5b2b4e3, clean build I, `runs/clean_build_i.rst`) is
-the last release, and has both faults.
-
 ## Targets and results
 
-The table gives the repaired RTL in clean build J (flow at 19cfc0b; slice
-at d48e0de). Slice figures are those of the slice release run, top figures
-those of the top record run, each named in the last column; the project
-checks are those of the build's own `make signoff`. Runs are listed in
-`runs/README.rst`.
+The table gives release 1.1, clean build K at 7f684a5. Slice and top
+figures are those of the two release runs, each named in the last column;
+the project checks are those of the build's own `make signoff`. Runs are
+listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +2.822 ps at SS, hold +8.950 ps at FF (SIGNOFF PASS) | slice release run, clean build J |
-| Core clock `clk`, top | 850 MHz at SS | setup +10.133 ps at SS (`u_slice_1` to `u_slice_7`, broadcast), hold +5.490 ps at FF on the slice views (SIGNOFF PASS); flat timing: setup +6.8 ps at SS, hold +5.5 ps at FF, shift +565.5 and +5.5 ps, no failing endpoint | top record run, clean build J; `make flat-timing` in clean build J |
-| Fabric clock `hclk` | 400 MHz | setup +725.5 ps at SS (path group `hclk`, func, `hresetn` to `count_select[2]`) | top record run, clean build J |
-| AHB-Lite budgets | 1,250 ps in and out | every AHB-Lite input, `hresetn` included, at 1,250 ps in both modes (sdc and slack checks pass) | top record run, clean build J |
+| Core clock `clk`, slice | 850 MHz (1.176 ns) at SS, extracted | setup +2.822 ps at SS, hold +8.950 ps at FF (SIGNOFF PASS) | slice release run, clean build K |
+| Core clock `clk`, top | 850 MHz at SS | setup +10.133 ps at SS (`u_slice_1` to `u_slice_7`, broadcast), hold +5.490 ps at FF on the slice views (SIGNOFF PASS); flat timing: setup +6.8 ps at SS, hold +5.5 ps at FF, shift +565.5 and +5.5 ps, no failing endpoint | top release run, clean build K; `make flat-timing` in clean build K |
+| Fabric clock `hclk` | 400 MHz | setup +725.5 ps at SS (path group `hclk`, func, `hresetn` to `count_select[2]`) | top release run, clean build K |
+| AHB-Lite budgets | 1,250 ps in and out | every AHB-Lite input, `hresetn` included, at 1,250 ps in both modes (sdc and slack checks pass) | top release run, clean build K |
 | Sustained issue rate | 6 ops per cycle | 6.0019 (`FIGURE ops_per_cycle`) | slice release run, storm run |
 | Dispatch to issue, sources ready | at most 7 cycles | 7 (`FIGURE issue_latency`) | slice release run, storm run |
 | Slice size | about 24,000 cells | 27,220 synthesized (2,844 flops), 35,211 routed (taps included); the repairs of findings 17 and 18 added 2,772 | slice release run; `scripts/check_floorplan.py` on the routed slice |
-| Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 21,697 synthesized (sign-off's count, the slices left out), most of the growth the dispatch register's grandparent compare | top record run, clean build J |
-| Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); **miss**: 57.0% routed (4,877 of 8,554 um2), `slice-utilization` in `signoff/pending` (release 1.0.1: 51.2%) | `scripts/check_floorplan.py` by hand on the routed slice (`runs/clean_build_j.rst`, section 8) |
-| Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | `make top-check` on the routed top, clean build J |
+| Top size | 16,458 cells, corrected from 12,000 (specification, section 9) | 21,697 synthesized (sign-off's count, the slices left out), most of the growth the dispatch register's grandparent compare | top release run, clean build K |
+| Slice outline | 52% net of keep-out, 1:1.6 | 75.168 x 120.960 um (9,092 um2, 1.609); **miss**: 57.0% routed (4,877 of 8,554 um2), `slice-utilization` in `signoff/pending` (release 1.0.1: 51.2%) | `scripts/check_floorplan.py` by hand on the routed slice of clean build K (`runs/clean_build_k.rst`, section 3; cause in `runs/clean_build_j.rst`, section 8) |
+| Die | at most 94,330 um2, two rows of four tiles, channels at most 10 um | 325.296 x 289.980 um (94,329 um2), 8.208 um channels | `make top-check` on the routed top, clean build K |
 | Slice clock-pin slew | at most 60 ps at TT | 37.9 ps | slice release run |
-| Top clock-pin slew | at most 60 ps at TT | 46.3 ps | top record run |
-| SLVT share | at most 35% of cells | slice 27.9% routed (9,837 of 35,211), top 1 cell of 37,587 | `scripts/check_floorplan.py` on the routed slice, `make top-check` on the routed top, clean build J |
-| Scan chains | at most 400 flops, 74 chains | slice 8 of 355 or 356, top 10 of 65 to 319; 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice | `make shift-sim` in clean build J |
+| Top clock-pin slew | at most 60 ps at TT | 46.3 ps | top release run |
+| SLVT share | at most 35% of cells | slice 27.9% routed (9,837 of 35,211), top 1 cell of 37,587 | `scripts/check_floorplan.py` on the routed slice, `make top-check` on the routed top, clean build K |
+| Scan chains | at most 400 flops, 74 chains | slice 8 of 355 or 356, top 10 of 65 to 319; 74 of 74 shift end to end on the routed top, 8 of 8 on the routed slice | `make shift-sim` in clean build K |
 | Static IR drop, slice | 1.0% from its M7 pins at storm power | 0.48% on the worse rail (3.34 mV, 13.92 mW) | slice release run |
-| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.85% on the worse rail (5.94 mV) at 133.65 mW, the slices included | top record run |
-| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.496% VDD at `u_slice_0`, 1.222% VSS at `u_slice_1`; 0.920% and 0.806% at the cells next to their keep-outs | `make combined-drop` in clean build J |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (survivor: top mutant 0, below) | slice release run, top record run |
+| Static IR drop, top | 1.4% from the bumps to the slice pins | 0.85% on the worse rail (5.94 mV) at 133.65 mW, the slices included | top release run |
+| Static IR drop, worst instance | 3% per rail at 1.25 x storm power | 1.496% VDD at `u_slice_0`, 1.222% VSS at `u_slice_1`; 0.920% and 0.806% at the cells next to their keep-outs | `make combined-drop` in clean build K |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (survivor: top mutant 0, below) | slice release run, top release run |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | slice release run |
 | DRC and LVS, slice | no class of error beyond a stock block's | DRC pass, LVS pass | slice release run |
-| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top record run |
+| DRC and LVS, top | no class of error beyond a stock block's | DRC pass, LVS pass | top release run |
 
 ## Status
 
@@ -100,18 +89,8 @@ target needs either less area on the frozen outline or an outline derived
 again from the repaired netlist, which would change the locked outline
 goals; neither was done.
 
-The top's layout of the repaired RTL closed in clean build J after three
-flow changes: the top's flow SDC gives `scan_en` and `test_mode` four clk
-periods of setup, as the slice's does (0023712); the global-route stage
-keeps its route without repair, since the router stopped every repair there
-with GRT-0183 (e478173); and the electrical touch-up splits the nets that
-run between two channels through the spine with chains of buffers along
-that path (65f3e18, 23366c3), after which the flavour swap speeds the
-drivers next to the last slew misses (19cfc0b). `runs/clean_build_j.rst`,
-sections 3 to 7, gives the runs. `make handoff`, its checks and `make ir-results` were not run on clean
-build J, so the hand-off views, drop maps and clock insertion figures in
-`doc/integration.rst` and `doc/top_backend.rst` are still those of release
-1.0.1.
+No ECO script or patch of the tree is left outside the build: every repair
+stage of both levels runs in `make signoff`.
 
 Weaknesses noticed and left as they are:
 
@@ -127,7 +106,6 @@ Weaknesses noticed and left as they are:
   (`make crossing-bench`), which holds the run synchronizer's first stage a
   `clk` edge late from inside the design; the sign-off bench may not reach
   inside and runs without delays, so it cannot show the fault;
-
 - the repair round and the touch-up route the whole top again from its
   guides, since keeping the untouched wires stopped clean build G with
   DRT-1231; only the flavour swap follows the touch-up's route, with no
@@ -144,17 +122,6 @@ Weaknesses noticed and left as they are:
 - clean builds H and I of the same design gave the same slice but a top
   that differs from global route on (`runs/clean_build_i.rst`, section 2);
   the cause was not traced, and both tops pass sign-off;
-- in release 1.0.1, the build's own sign-off runs (slice sign-off 14, top
-  sign-off 16) used the bench of 6d4f7ef and list the four mutants of
-  `isq_select`'s squash logic that the bench's cancel flag cases
-  (`runs/bench_mutants.rst`, section 7) now catch; its release runs use the
-  new bench;
-- clean build J's own sign-off runs read the clone's `signoff/pending` and
-  `runs/signoff.csv` of 9cd7421, which hold release 1.0.1's figures, so the
-  slice's run is open and the top's fails on its record check alone (cell
-  area, power, synthesized cells and wire length moved), and that build's
-  `make signoff` exits 1; the sign-off figures above are those of the
-  record and release runs made from the project's checkout;
 - the top's flavour swap gives SLVT to one cell, the flop
   `u_steer_4.op_q[62]`, so that the slice input it feeds through an INVx1
   meets its 50 ps; a larger INV would need routing, which the swap does
@@ -170,31 +137,28 @@ Weaknesses noticed and left as they are:
   proved it equivalent (every write clears the flag before the entry can
   request), so no test can catch it.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 6d4f7ef's design, built by clean build I's
-`make signoff` (`runs/clean_build_i.rst`), with `make handoff`, its checks
+Release 1.1 is commit 7f684a5's design, built by clean build K's
+`make signoff` (`runs/clean_build_k.rst`), with `make handoff`, its checks
 (`make handoff-sdc-check`, `make handoff-top-views-check`) and
-`make ir-results` on the same build. The release commit is 5b2b4e3. It
-adds the bench's cancel flag cases (98082b0) and the documents and records
-to 6d4f7ef, and changes no stage of either level. The function is release
-1.0's. It closes these items of release 1.0:
+`make ir-results` on the same build, and with release runs of both levels
+made from the project's checkout on that build; the top's levels check read
+the slice release run, which passed. The release commit
+adds that build's records and documents to 7f684a5 and changes no stage of
+either level. It closes these items of release 1.0.1:
 
-- `hresetn` takes the 1,250 ps of an AHB-Lite input into every register in
-  both modes, and the paths from it to the three AHB-Lite outputs are false,
-  with the bench's assertion at every release and a sign-off fault that
-  fails it (`doc/constraints.rst`, section 5; design review finding 16);
-- the hand-off SDCs are written with every budget resolved and are checked
-  alone (`doc/integration.rst`, section 7);
-- the top has a LEF abstract and Liberty views at SS, TT and FF, compared
-  with its routed netlist (`doc/integration.rst`, section 7);
-- the top's cells are listed by origin, with area and power
-  (`doc/top_backend.rst`, section 5);
-- the release runs were made from the project's checkout, where the lock
-  is compared, after record runs that wrote `runs/signoff.csv`.
+- a grandparent broadcast while its consumer is in flight is now seen, so a
+  chain of single-cycle ops sent one per cycle issues back to back (design
+  review finding 17, `runs/rtl_repairs.rst`);
+- the counters add only on a run level (COUNT_EN and not COUNT_CLEAR)
+  registered on `hclk` and crossed to `clk` in one synchronizer, so they
+  count no cycle that `CTRL` never allowed (design review finding 18,
+  `runs/rtl_repairs.rst`).
 
-Release 1.0 (commit 2c91e80, clean build G) stays buildable from its
-commit.
+Release 1.0.1 (commit 5b2b4e3, clean build I, `runs/clean_build_i.rst`) and
+release 1.0 (commit 2c91e80, clean build G) stay buildable from their
+commits; both have the two faults.
 
 ## Tools
 
