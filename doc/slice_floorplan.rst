@@ -29,7 +29,7 @@ the site (0.054 um) and the M3 and M5 tracks, and the height a multiple of
 2.16 um, which holds the rows (0.27 um) and the M4 tracks.
 
 The floorplan stage reports its estimate against the frozen outline, as
-given in the following table for the RTL at the head (clean build J).
+given in the following table for the RTL at the head (clean build K).
 
 =========================== ============ ====
 Item                        ENTRIES = 24 Unit

@@ -11,8 +11,8 @@ Clean Build K, Release 1.1
 Clean build K is one ``make -j2 signoff`` from an empty build folder, in a
 clone of commit 7f684a5 with the shell's environment and its own ``HOME``.
 It ran uninterrupted from 03:32 to 08:04 on 2026-12-25 (4 h 32 min) and
-ended with every step at exit 0 and make at exit 0. The slice's GDS was written at
-05:37 and the top's at 07:22. A CI run of another clone (05:02 to
+ended with every step at exit 0 and make at exit 0. The slice's GDS was
+written at 05:37 and the top's at 07:22. A CI run of another clone (05:02 to
 05:12), the slice's release run (05:53 to 06:08), and from 07:23 the top's
 release run and the hand-off (section 4) shared the machine.
 
@@ -24,13 +24,12 @@ continued after each flow commit up to 19cfc0b (``clean_build_j.rst``). Its
 slice repair stages ran the scripts of d48e0de, which cacf385 reorganised
 into ``flow/slice/eco_common.tcl``. Clean build K ran every stage at
 7f684a5 and wrote the same databases. Every stage database of both levels
-(``*.odb`` under ``build/isq_slice`` and ``build/isq_top``, 40
-files) and the scan chain lists of both levels are byte for byte those of
-clean build J (``cmp``). The streamed GDS files differ only in the dates of
-their BGNLIB and BGNSTR records (1 and 181 records in the slice's, 1 and 218
-in the top's), and KLayout's ``LayoutDiff`` reads the same layout in each
-pair.
-The figures of clean build J's records therefore hold for this build, and
+(``*.odb`` under ``build/isq_slice`` and ``build/isq_top``, 40 files) and
+the scan chain lists of both levels are byte for byte those of clean build J
+(``cmp``). The streamed GDS files differ only in the dates of their BGNLIB
+and BGNSTR records (1 and 181 records in the slice's, 1 and 218 in the
+top's), and KLayout's ``LayoutDiff`` reads the same layout in each pair. The
+figures of clean build J's records therefore hold for this build, and
 the sign-off figures below equal those of clean build J's record and
 release runs.
 
@@ -54,10 +53,13 @@ that it read the slice release run's ``report.json``, which says PASS::
     SIGNOFF PASS isq_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The release runs' figures are listed in the following table. Apart from the
-paths of their folders, the lock's count of locked files and the tools'
-run times, every item of the top release run's report equals that of clean
-build J's top record run, and every item of the slice release run's report
-equals that of clean build J's slice release run.
+paths of their folders, the lock's count of locked files and the tools' run
+times, every item of the slice release run's report equals that of clean
+build J's slice release run, and every item of the top release run's report
+equals that of clean build J's top record run but three: the record check,
+which a record run does not make; the levels item, which names the slice
+release run it read; and the faults check's note on the built files left
+out of its copies of the project (240 against 217).
 
 ======================== ==================== ====================
 Figure                   Slice release run    Top release run

@@ -144,17 +144,10 @@ Release 1.1 is commit 7f684a5's design, built by clean build K's
 (`make handoff-sdc-check`, `make handoff-top-views-check`) and
 `make ir-results` on the same build, and with release runs of both levels
 made from the project's checkout on that build; the top's levels check read
-the slice release run, which passed. The release commit
-adds that build's records and documents to 7f684a5 and changes no stage of
-either level. It closes these items of release 1.0.1:
-
-- a grandparent broadcast while its consumer is in flight is now seen, so a
-  chain of single-cycle ops sent one per cycle issues back to back (design
-  review finding 17, `runs/rtl_repairs.rst`);
-- the counters add only on a run level (COUNT_EN and not COUNT_CLEAR)
-  registered on `hclk` and crossed to `clk` in one synchronizer, so they
-  count no cycle that `CTRL` never allowed (design review finding 18,
-  `runs/rtl_repairs.rst`).
+the slice release run, which passed. The commits after 7f684a5 add that
+build's records and documents and change no stage of either level. Release
+1.1 closes design review findings 17 and 18 of release 1.0.1, the two faults
+described at the head of this file (`runs/rtl_repairs.rst`).
 
 Release 1.0.1 (commit 5b2b4e3, clean build I, `runs/clean_build_i.rst`) and
 release 1.0 (commit 2c91e80, clean build G) stay buildable from their
